@@ -8,7 +8,8 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/uaru_dbf.toml
 
-.PHONY: all model cases lint bench reset4 early check-floorplan scan-shift vt-share ci signoff clean
+.PHONY: all model cases lint bench reset4 early check-floorplan scan-shift vt-share ci signoff clean \
+        final-checks check-final reset4-netlist vt-share-final clock-table-ss clock-table-ff bump-sources
 
 all: place
 
@@ -57,9 +58,6 @@ check-floorplan: place
 runs/place.png: $(FLOW_REPORTS)/3_place.png
 	convert $< -resize 700x -colors 32 $@
 
-scan-shift:
-	$(PYTHON) tests/scan/scan_shift.py $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/scan_chains.txt
-
 vt-share: place
 	$(PYTHON) checks/vt_share.py $(FLOW_RESULTS)/3_place.odb
 
@@ -68,14 +66,53 @@ vt-share: place
 # ----------------------------------------------------------------------------
 
 ci: model reset4
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
-	$(SIGNOFF) run $(CONFIG) --only grid,macros -D stage=3_place
+	$(SIGNOFF) run $(CONFIG) --only grid,macros -D stage=3_place --out build/signoff/ci_grid
 	$(MAKE) check-floorplan vt-share
 
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# The full sign-off run on the finished layout, with its figures recorded
+signoff: finish
+	$(SIGNOFF) run $(CONFIG) --record
+
+# ----------------------------------------------------------------------------
+# Own checks on the finished layout, for what sign-off does not measure
+# ----------------------------------------------------------------------------
+
+FINAL = $(FLOW_RESULTS)/6_final
+NLDM  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+MACRO_LIBS = $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeram_256x64.lib
+corner_libs = $(foreach vt,LVT RVT SLVT,$(sort $(filter-out %FAKE.lib %_250407.lib.gz,$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)))) $(MACRO_LIBS)
+
+final-checks: scan-shift reset4-netlist vt-share-final clock-table-ss clock-table-ff check-final
+
+scan-shift: finish
+	$(PYTHON) tests/scan/scan_shift.py $(FINAL).v $(FLOW_RESULTS)/scan_chains.txt
+
+reset4-netlist: finish
+	$(PYTHON) tests/reset4/run_reset4.py --netlist $(FINAL).v --work build/reset4_netlist
+
+vt-share-final: finish
+	$(PYTHON) checks/vt_share.py $(FINAL).odb
+
+check-final: finish
+	$(PYTHON) flow/check_floorplan.py $(FINAL).odb flow/config.mk \
+	  --stage final --chains $(FLOW_RESULTS)/scan_chains.txt
+
+# Clock table at one corner on the extracted parasitics of the final layout
+clock-table-ss clock-table-ff: clock-table-%: finish
+	mkdir -p build/clock_table
+	CLOCK_TABLE_DB=$(FINAL).odb CLOCK_TABLE_SDC=flow/constraints/uaru_dbf_func.sdc \
+	CLOCK_TABLE_CORNER=$(shell echo $* | tr a-z A-Z) CLOCK_TABLE_SPEF=$(FINAL).spef \
+	CLOCK_TABLE_LIBS="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" \
+	  openroad -exit -no_init -threads 2 checks/clock_table.tcl 2>&1 | tee build/clock_table/$*.txt; \
+	  exit $${PIPESTATUS[0]}
+
+# Feed points of the IR check under the bump array (generated, committed)
+bump-sources:
+	BUMP_DB=$(FLOW_RESULTS)/2_floorplan.odb BUMP_OUT=signoff/uaru_dbf.power.toml \
+	  openroad -exit -no_init flow/scripts/bump_sources.tcl
 
 clean:
 	rm -rf build/flow build/signoff

@@ -105,9 +105,12 @@ export POST_DETAIL_PLACE_TCL  = $(UARU_FLOW)/scripts/place_report.tcl
 
 # Repair aims past zero, because the flow's estimated parasitics and its
 # two corners read together are a little kinder than sign-off's timing.
+# The hold margin is small: the SDC already holds 10 ps of hold
+# uncertainty, and with 20 ps on top run C1 padded 8,554 scan inputs
+# (14,872 hold buffers) that had 0 to 20 ps of slack.
 export TNS_END_PERCENT    = 100
 export SETUP_SLACK_MARGIN = 10
-export HOLD_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN  = 5
 
 # ============================================================================
 # Final report
@@ -150,9 +153,21 @@ export UARU_SDC_FILE          = $(UARU_FLOW)/constraints/uaru_dbf_func.sdc
 export PRE_GLOBAL_ROUTE_TCL   = $(UARU_FLOW)/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL  = $(UARU_FLOW)/scripts/post_global_route.tcl
 
+# The ASAP7 technology LEF has no antenna rules (no ANTENNA statement) and
+# the kit no diode cell. Run C1's antenna repair and check found nothing
+# and took 25 minutes on one thread, so both are skipped; the check after
+# detailed routing is replaced in post_detail_route.tcl.
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export POST_DETAIL_ROUTE_TCL        = $(UARU_FLOW)/scripts/post_detail_route.tcl
+
 # ============================================================================
 # Finish
 # ============================================================================
 
 # Per-corner SPEF and the slack table by clock after the stock report
 export POST_FINAL_REPORT_TCL  = $(UARU_FLOW)/scripts/post_route_report.tcl
+
+# The kit's fakerams have a LEF and a Liberty view but no layout, so the
+# GDS keeps them as empty cells of their outline's name.
+export GDS_ALLOW_EMPTY = fakeram.*

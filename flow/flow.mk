@@ -7,6 +7,8 @@ FLOW_HOME    ?= /opt/orfs/flow
 FLOW_WORK    ?= $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
 FLOW_CORES   ?= 8
+# Detailed routing runs on more threads; each count repeats exactly.
+ROUTE_CORES  ?= 12
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/uaru_dbf/$(FLOW_VARIANT)
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/uaru_dbf/$(FLOW_VARIANT)
 
@@ -38,7 +40,7 @@ cts:
 	$(ORFS_BUILT) cts
 
 route:
-	$(ORFS_BUILT) route
+	$(ORFS_BUILT) NUM_CORES=$(ROUTE_CORES) route
 
 finish:
 	$(ORFS_BUILT) finish

@@ -3,7 +3,7 @@
 # Sign-off configuration of the uaru_dbf block
 # ============================================================================
 
-include = "signoff/uaru_dbf.limits.toml"
+include = ["signoff/uaru_dbf.limits.toml", "signoff/uaru_dbf.power.toml"]
 design = "design.json"
 patience = 4
 

@@ -1,6 +1,6 @@
 # ============================================================================
 # pre_global_route.tcl
-# Clock layers for global routing
+# Clock layers and layer capacities for global routing
 # ============================================================================
 
 # The clock trees were built against M5 wires, so their nets route on M5
@@ -8,3 +8,13 @@
 set_routing_layers \
   -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Run C1 (platform adjustment 0.25 on every layer) used M2 27%, M3 21%,
+# M4 14%, M5 4%, M6 19% and M7 0.3% of the tracks, and its detailed
+# route's first iteration left 17,696 violations, nearly all on M2 and M3
+# beside the cell pins. Less capacity on M2 and M3 moves the long wires
+# up, where the tracks are free. Set here, not in the platform's
+# FASTROUTE_TCL, so that placement does not read them.
+set_global_routing_layer_adjustment M2 0.6
+set_global_routing_layer_adjustment M3 0.45
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.2
