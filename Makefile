@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/uaru_dbf.toml
 
 .PHONY: all model cases lint bench reset4 early check-floorplan scan-shift vt-share ci signoff clean \
-        final-checks check-final reset4-netlist vt-share-final clock-table-ss clock-table-ff bump-sources
+        final-checks bad-inputs check-final reset4-netlist vt-share-final clock-table-ss clock-table-ff bump-sources
 
 all: place
 
@@ -108,6 +108,22 @@ clock-table-ss clock-table-ff: clock-table-%: finish
 	CLOCK_TABLE_LIBS="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" \
 	  openroad -exit -no_init -threads 2 checks/clock_table.tcl 2>&1 | tee build/clock_table/$*.txt; \
 	  exit $${PIPESTATUS[0]}
+
+# Each own check fails on its deliberate bad input
+bad-inputs: finish
+	mkdir -p build/bad
+	! $(PYTHON) checks/vt_share.py tests/cases/bad_vt_share/netlist.v
+	! $(PYTHON) tests/reset4/run_reset4.py --patch tests/cases/bad_reset4/divider_no_clear.patch \
+	  --work build/bad/reset4
+	$(PYTHON) tests/scan/break_chain.py $(FINAL).v build/bad/broken_chain.v
+	! $(PYTHON) tests/scan/scan_shift.py build/bad/broken_chain.v $(FLOW_RESULTS)/scan_chains.txt \
+	  --work build/bad/scan
+	BRANCH_DB=$(FINAL).odb BRANCH_OUT=build/bad/long_branch.odb BRANCH_NET=clk_d4_tree \
+	BRANCH_STAGES=12 openroad -exit -no_init tests/cases/bad_clock_table/long_branch.tcl
+	! env CLOCK_TABLE_DB=build/bad/long_branch.odb CLOCK_TABLE_SDC=flow/constraints/uaru_dbf_func.sdc \
+	  CLOCK_TABLE_CORNER=FF CLOCK_TABLE_RC=tests/cases/bad_clock_table/clock_rc.tcl \
+	  CLOCK_TABLE_LIBS="$(call corner_libs,FF)" \
+	  openroad -exit -no_init -threads 2 checks/clock_table.tcl
 
 # Feed points of the IR check under the bump array (generated, committed)
 bump-sources:

@@ -8,8 +8,9 @@ design = "design.json"
 patience = 4
 
 [vars]
-work  = "build/flow"
-stage = "6_final"
+work    = "build/flow"
+variant = "base"
+stage   = "6_final"
 
 # ----------------------------------------------------------------------------
 # Views from the flow
@@ -17,8 +18,8 @@ stage = "6_final"
 
 [files]
 synth = "$work/results/asap7/uaru_dbf/base/1_2_yosys.v"
-odb   = "$work/results/asap7/uaru_dbf/base/$stage.odb"
-gds   = "$work/results/asap7/uaru_dbf/base/6_final.gds"
+odb   = "$work/results/asap7/uaru_dbf/$variant/$stage.odb"
+gds   = "$work/results/asap7/uaru_dbf/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

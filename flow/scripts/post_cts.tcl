@@ -41,10 +41,12 @@ estimate_parasitics -placement
 # Trunk rule
 # ============================================================================
 
-# Double width and spacing on the trunk and root nets. The rule is assigned
-# after repair, because repair after the tree can stop with ODB-0445 on
-# nets that carry one.
-create_ndr -name clock_trunk -spacing {*2} -width {*2}
+# Double spacing on the trunk and root nets. The rule is assigned after
+# repair, because repair after the tree can stop with ODB-0445 on nets that
+# carry one. With double width as well, the trunk's bends on M5 were not
+# rectangles (12 Rect Only markers that the detailed router kept from its
+# fifth iteration on, run C2), so the width stays the layer's own.
+create_ndr -name clock_trunk -spacing {*2}
 foreach name $::cts_trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
