@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/uaru_dbf.toml
 
 .PHONY: all model cases lint bench reset4 early check-floorplan scan-shift vt-share ci signoff clean \
-        final-checks bad-inputs check-final reset4-netlist vt-share-final clock-table-ss clock-table-ff bump-sources
+        layout eco final-checks bad-inputs check-final reset4-netlist vt-share-final clock-table-ss clock-table-ff bump-sources
 
 all: place
 
@@ -38,6 +38,8 @@ bench:
 
 reset4:
 	$(PYTHON) tests/reset4/run_reset4.py
+	$(PYTHON) tests/reset4/run_reset4.py --state tests/reset4/powerup_divider.v \
+	  --work build/reset4_powerup
 
 # ----------------------------------------------------------------------------
 # Physical flow
@@ -69,39 +71,54 @@ ci: model reset4
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci_function
 	$(MAKE) place
 	$(SIGNOFF) run $(CONFIG) --early $(FLOW_RESULTS)/3_place.odb
-	$(SIGNOFF) run $(CONFIG) --only grid,macros -D stage=3_place --out build/signoff/ci_grid
+	$(SIGNOFF) run $(CONFIG) --only grid,macros -D variant=base -D stage=3_place --out build/signoff/ci_grid
 	$(MAKE) check-floorplan vt-share
 
+# The finished layout: the flow to GDS, then a timing ECO in each mode
+# (flow/scripts/eco.tcl), functional first
+$(FLOW_RESULTS)/6_final.odb:
+	$(MAKE) finish
+
+$(FLOW_WORK)/results/asap7/uaru_dbf/eco_func/6_final.odb: $(FLOW_RESULTS)/6_final.odb
+	$(MAKE) eco ECO_FROM=base ECO_VARIANT=eco_func ECO_MODE=func
+
+$(LAYOUT_RESULTS)/6_final.odb: $(FLOW_WORK)/results/asap7/uaru_dbf/eco_func/6_final.odb
+	$(MAKE) eco ECO_FROM=eco_func ECO_VARIANT=$(LAYOUT_VARIANT) ECO_MODE=shift
+
+layout: $(LAYOUT_RESULTS)/6_final.odb
+
 # The full sign-off run on the finished layout, with its figures recorded
-signoff: finish
+signoff: layout
 	$(SIGNOFF) run $(CONFIG) --record
 
 # ----------------------------------------------------------------------------
 # Own checks on the finished layout, for what sign-off does not measure
 # ----------------------------------------------------------------------------
 
-FINAL = $(FLOW_RESULTS)/6_final
+LAYOUT_VARIANT = eco
+LAYOUT_RESULTS = $(FLOW_WORK)/results/asap7/uaru_dbf/$(LAYOUT_VARIANT)
+FINAL = $(LAYOUT_RESULTS)/6_final
 NLDM  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_LIBS = $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeram_256x64.lib
 corner_libs = $(foreach vt,LVT RVT SLVT,$(sort $(filter-out %FAKE.lib %_250407.lib.gz,$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)))) $(MACRO_LIBS)
 
 final-checks: scan-shift reset4-netlist vt-share-final clock-table-ss clock-table-ff check-final
 
-scan-shift: finish
-	$(PYTHON) tests/scan/scan_shift.py $(FINAL).v $(FLOW_RESULTS)/scan_chains.txt
+scan-shift: layout
+	$(PYTHON) tests/scan/scan_shift.py $(FINAL).v $(LAYOUT_RESULTS)/scan_chains.txt
 
-reset4-netlist: finish
+reset4-netlist: layout
 	$(PYTHON) tests/reset4/run_reset4.py --netlist $(FINAL).v --work build/reset4_netlist
 
-vt-share-final: finish
+vt-share-final: layout
 	$(PYTHON) checks/vt_share.py $(FINAL).odb
 
-check-final: finish
+check-final: layout
 	$(PYTHON) flow/check_floorplan.py $(FINAL).odb flow/config.mk \
-	  --stage final --chains $(FLOW_RESULTS)/scan_chains.txt
+	  --stage final --chains $(LAYOUT_RESULTS)/scan_chains.txt
 
 # Clock table at one corner on the extracted parasitics of the final layout
-clock-table-ss clock-table-ff: clock-table-%: finish
+clock-table-ss clock-table-ff: clock-table-%: layout
 	mkdir -p build/clock_table
 	CLOCK_TABLE_DB=$(FINAL).odb CLOCK_TABLE_SDC=flow/constraints/uaru_dbf_func.sdc \
 	CLOCK_TABLE_CORNER=$(shell echo $* | tr a-z A-Z) CLOCK_TABLE_SPEF=$(FINAL).spef \
@@ -110,13 +127,13 @@ clock-table-ss clock-table-ff: clock-table-%: finish
 	  exit $${PIPESTATUS[0]}
 
 # Each own check fails on its deliberate bad input
-bad-inputs: finish
+bad-inputs: layout
 	mkdir -p build/bad
 	! $(PYTHON) checks/vt_share.py tests/cases/bad_vt_share/netlist.v
 	! $(PYTHON) tests/reset4/run_reset4.py --patch tests/cases/bad_reset4/divider_no_clear.patch \
 	  --work build/bad/reset4
 	$(PYTHON) tests/scan/break_chain.py $(FINAL).v build/bad/broken_chain.v
-	! $(PYTHON) tests/scan/scan_shift.py build/bad/broken_chain.v $(FLOW_RESULTS)/scan_chains.txt \
+	! $(PYTHON) tests/scan/scan_shift.py build/bad/broken_chain.v $(LAYOUT_RESULTS)/scan_chains.txt \
 	  --work build/bad/scan
 	BRANCH_DB=$(FINAL).odb BRANCH_OUT=build/bad/long_branch.odb BRANCH_NET=clk_d4_tree \
 	BRANCH_STAGES=12 openroad -exit -no_init tests/cases/bad_clock_table/long_branch.tcl
@@ -124,6 +141,30 @@ bad-inputs: finish
 	  CLOCK_TABLE_CORNER=FF CLOCK_TABLE_RC=tests/cases/bad_clock_table/clock_rc.tcl \
 	  CLOCK_TABLE_LIBS="$(call corner_libs,FF)" \
 	  openroad -exit -no_init -threads 2 checks/clock_table.tcl
+
+# Timing ECO on a routed layout variant (ECO_FROM) in one mode (ECO_MODE),
+# written as a layout variant of its own (ECO_VARIANT), then the stock final
+# report and GDS on it
+ECO_FROM    ?= base
+ECO_VARIANT ?= eco
+ECO_MODE    ?= func
+ECO_SOURCE   = $(FLOW_WORK)/results/asap7/uaru_dbf/$(ECO_FROM)
+ECO_RESULTS  = $(FLOW_WORK)/results/asap7/uaru_dbf/$(ECO_VARIANT)
+
+eco:
+	test -f $(ECO_SOURCE)/6_final.odb -a -f $(ECO_SOURCE)/6_final.spef
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO_SOURCE)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb
+	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc
+	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
+	cp $(ECO_SOURCE)/scan_chains.txt $(ECO_SOURCE)/1_2_yosys.v $(ECO_RESULTS)/
+	printf 'set ::clock_tree_built 1\nsource $(CURDIR)/flow/constraints/uaru_dbf_$(ECO_MODE).sdc\n' \
+	  > $(ECO_RESULTS)/6_eco_mode.sdc
+	$(ORFS_BUILT) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) \
+	  UARU_ECO_SPEF=$(ECO_SOURCE)/6_final.spef UARU_ECO_MODE_SDC=$(CURDIR)/flow/constraints/uaru_dbf_$(ECO_MODE).sdc \
+	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_0_eco run
+	$(ORFS_BUILT) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
 # Feed points of the IR check under the bump array (generated, committed)
 bump-sources:

@@ -26,6 +26,9 @@ and registers is defined in the interface document, which wins where it is
 more precise than this specification. This document gives the structure,
 the budgets and their derivations.
 
+The RTL is frozen at commit d1562c0. Every later RTL change cites the
+report, review finding or failing test that calls for it.
+
 2 Units and data flow
 =====================
 
@@ -432,6 +435,16 @@ their cap. clk_d4_out is measured at the port and counts towards the same
 420 ps. Multiplexers, root buffers and divided-tree buffers may be SLVT,
 which is a few hundred cells.
 
+The derivation above treats each tree as one arrival, while the caps bind
+the latest sink. Clock tree run C2 (runs/route.rst, section 2) measured
+at SS a clk_bs tree whose latest sinks arrive about 50 ps after its mean
+(59 ps with the tables' falling-edge write-data registers), and divided
+means of 385 and 378 ps with the port-to-divider segment at 71 ps, over
+its 45 ps. With the 40 ps lead, clk_bs meets 350 ps at its latest sink
+only if the divided means come to about 340 ps, or the clk_bs spread
+shrinks by the same amount. Run C2 missed the clk_bs cap at SS by 58 ps;
+this stays open.
+
 The 40 ps offset helps setup and costs hold on every path from clk_bs to
 clk_d2 or clk_d4. Such a path is checked for hold at the coinciding edge,
 so its minimum delay, clock to output included, must exceed the offset plus
@@ -517,8 +530,14 @@ in the interface document, section 6.1. It is built as follows.
    runs.
 #. At least 16 edges after rst_n falls, the sequencer clears the phase
    counter and lowers the common enable. The divider's own reset, delayed on
-   the early tap by at least the same 16 edges, clears the divider. Both
-   counters then read 0 and are held, and ``clk_d4_out`` stops low.
+   the early tap by at least the same 16 edges, holds the divider's clock
+   gate open for as long as it lasts and clears the divider. Both
+   counters then read 0 and are held, and ``clk_d4_out`` stops low. The gate
+   is opened by the divider's reset itself, so that the clear does not
+   depend on the power-up content of any register; on the RTL of commit
+   d1562c0 it opened only in a two-edge window of the reset-age register,
+   which some power-up states skip (four-state reset simulation with the
+   power-up state ``tests/reset4/powerup_divider.v``).
 #. The common enable stays low while both synchronizers release. Let R be
    the first edge that samples rst_n high. Both synchronizers have released
    four edges after R at the latest, and the enable rises only for edge R+9. The divider and
@@ -732,8 +751,9 @@ south  34    M5       scan pins, ``test_mode`` and ``scan_en``, outside the x
 =============
 
 The block has one supply pair, VDD and VSS, which reaches the chip on M9.
-The grid is built from the layers below. The widths and pitches are the
-starting values, and the static IR check of the routed design decides them.
+The grid is built from the layers below (``flow/scripts/pdn.tcl``). The
+widths and pitches started from the kit's grid, and the static IR check of
+the routed design decides them.
 
 ====== ============================= =========== ===========
 Layer  Use                           Width (um)  Pitch (um)
@@ -742,15 +762,22 @@ M1, M2 followpin rails               0.018       0.54
 M5     core straps, and straps over  0.12        5.4
        the macros to their M4 rails
 M6     core straps                   0.288       5.4
-M8     top mesh                      1.0         10.0
-M9     top mesh and block pins       1.0         10.0
+M7     joins M6 to M8 under the M9   0.544       21.6
+       straps
+M8     top mesh                      1.6         21.6
+M9     top mesh and block pins       1.6         21.6
 ====== ============================= =========== ===========
 
-The top mesh stays at 1.0 um because wider M8 and M9 wires need two cuts per
-via. Signals route on M2 to M7, and M8 and M9 carry power only. For IR
-analysis the supplies are fed at points under an assumed bump array, 50 um
+M6 to M7 vias use a cut pitch of 0.078 um and M8 to M9 vias 0.114 um,
+since the default arrays break the deck's cut spacing. Signals route on M2
+to M7, and M8 and M9 carry power only. For IR analysis the supplies are fed
+at points under an assumed bump array, 50 um
 apart for each rail, with VSS offset from VDD by 25 um in both directions.
-Each weight table is assumed to draw 3 mW and each capture buffer 1.5 mW.
+Each bump is taken as a 16 um pad on the nearest M9 strap of its net,
+joined to it along its length at five points 4 um apart (``make
+bump-sources`` writes the points for the sign-off run). Fed at one point a
+bump, the routed run C3 read 3.50% on VDD and 3.20% on VSS, most of it
+spreading in the thin M9 straps around each point. Each weight table is assumed to draw 3 mW and each capture buffer 1.5 mW.
 The standard-cell power is taken from the workload bench run. The static drop
 must stay within the specification's 3% per rail for the block and the chip
 together, and the block's own share is set in the integration notes,

@@ -31,11 +31,11 @@ module dbf_clkgen #(
 
   // Edges after bs_rst rises. The counters run on for DRAIN edges so that
   // the clk_d2 and clk_d4 domains are clocked in reset, stop at the next
-  // wrap, and are then cleared while the divider gate is held open.
+  // wrap, and are then cleared. The divider gate is held open from
+  // DIV_DELAY on, for as long as the divider's reset lasts.
   localparam int DRAIN       = 22;
   localparam int DIV_DELAY   = 27;
   localparam int CLEAR_START = 28;
-  localparam int CLEAR_END   = 30;
 
   // Edges after R, the first edge that samples rst_n high
   localparam int RUN_COUNT    = 6;
@@ -46,7 +46,7 @@ module dbf_clkgen #(
   localparam int FIRST_OUTPUT = (24 + N1 + 3) / 4;
   localparam int VALID_COUNT  = 39 + 4 * FIRST_OUTPUT;
 
-  logic [CLEAR_END:1] reset_age;
+  logic [CLEAR_START:1] reset_age;
   logic [DIV_DELAY:1] div_age;
   logic [6:0]         start_count;
   logic               div_sync_n;
@@ -57,7 +57,6 @@ module dbf_clkgen #(
   logic               div_d4;
   logic               stopping;
   logic               clear;
-  logic               clear_window;
   logic               advance;
   logic [1:0]         ph;
   logic [1:0]         ph_next;
@@ -80,12 +79,11 @@ module dbf_clkgen #(
 
   // Thermometer of reset age, which settles from an unknown start
   always_ff @(posedge clk_bs) begin
-    reset_age <= {reset_age[CLEAR_END-1:1], 1'b1} & {CLEAR_END{bs_rst}};
+    reset_age <= {reset_age[CLEAR_START-1:1], 1'b1} & {CLEAR_START{bs_rst}};
   end
 
   assign stopping     = reset_age[DRAIN];
   assign clear        = reset_age[CLEAR_START];
-  assign clear_window = reset_age[CLEAR_START] && !reset_age[CLEAR_END];
 
   always_ff @(posedge clk_bs) begin
     if (bs_rst) begin
@@ -172,8 +170,11 @@ module dbf_clkgen #(
 
   // The divider sits on an early clk_bs tap, so it has its own reset
   // synchronizer and takes nothing from balanced registers but the gate
-  // enable. Its reset is delayed past the latest stop edge, so it clears
-  // the divider only while the sequence holds the gate open.
+  // enable. Its reset is delayed past the latest stop edge, where the
+  // divider already stands at its reset value, and holds the gate open
+  // while it lasts. A window taken from reset_age instead (commit d1562c0)
+  // depended on the thermometer's power-up content and could leave the
+  // divider out of phase after reset (tests/reset4/powerup_divider.v).
   dbf_sync u_sync_div (
     .clk (clk_bs),
     .d   (rst_n),
@@ -186,7 +187,7 @@ module dbf_clkgen #(
   end
 
   assign div_rst    = div_age[DIV_DELAY];
-  assign div_enable = advance || clear_window;
+  assign div_enable = advance || div_rst;
 
   dbf_icg u_icg (
     .clk         (clk_bs),

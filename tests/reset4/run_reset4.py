@@ -146,6 +146,8 @@ def main():
     parser.add_argument("--root", default=ROOT, help="project root holding design.json")
     parser.add_argument("--patch", help="patch applied to a copy of the RTL first")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "reset4"))
+    parser.add_argument("--state", help="module 'powerup_state' that sets flops at time 0, "
+                        "in place of the all-unknown start")
     parser.add_argument("--timeout", type=int, default=1800)
     args = parser.parse_args()
 
@@ -171,9 +173,16 @@ def main():
         design = rtl_files(root) + cell_models(platform)
         source = f"RTL in {root}" + (f" with {args.patch}" if args.patch else "")
     files = [BENCH] + design + sram_models(args.root)
+    tops = ["-s", "reset4_tb"]
+    if args.state:
+        if not os.path.isfile(args.state):
+            fail(f"{args.state} is missing")
+        files.append(args.state)
+        tops += ["-s", "powerup_state"]
+        source += f", power-up state {args.state}"
 
     binary = os.path.abspath(os.path.join(args.work, "reset4.vvp"))
-    command = ["iverilog", "-g2012", "-o", binary, "-s", "reset4_tb"] + files
+    command = ["iverilog", "-g2012", "-o", binary] + tops + files
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout + result.stderr)
