@@ -9,7 +9,7 @@ patience = 4
 
 [vars]
 work    = "build/flow"
-variant = "base"
+variant = "eco"
 stage   = "6_final"
 
 # ----------------------------------------------------------------------------
