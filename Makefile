@@ -148,6 +148,7 @@ bad-inputs: layout
 ECO_FROM    ?= base
 ECO_VARIANT ?= eco
 ECO_MODE    ?= func
+ECO_SCRIPT  ?= $(CURDIR)/flow/scripts/eco.tcl
 ECO_SOURCE   = $(FLOW_WORK)/results/asap7/uaru_dbf/$(ECO_FROM)
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/uaru_dbf/$(ECO_VARIANT)
 
@@ -162,9 +163,16 @@ eco:
 	  > $(ECO_RESULTS)/6_eco_mode.sdc
 	$(ORFS_BUILT) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) \
 	  UARU_ECO_SPEF=$(ECO_SOURCE)/6_final.spef UARU_ECO_MODE_SDC=$(CURDIR)/flow/constraints/uaru_dbf_$(ECO_MODE).sdc \
-	  RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl \
+	  RUN_SCRIPT=$(ECO_SCRIPT) \
 	  RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS_BUILT) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
+
+# Picture of the finished layout for the README, supplies hidden
+runs/route.png: $(FINAL).odb
+	mkdir -p build/image
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(FINAL).odb IMAGE_OUT=$(CURDIR)/build/image/route.png \
+	  openroad -no_init -exit flow/scripts/route_image.tcl
+	convert build/image/route.png -resize 700x -colors 32 $@
 
 # Feed points of the IR check under the bump array (generated, committed)
 bump-sources:

@@ -91,9 +91,17 @@ specification and the test or run that covers it. Bench runs are named as in
      - medium
      - The counters are cleared during rst_n, and the clk_d2 and clk_d4
        domains leave reset at least 8 cycles after the counters start.
-     - Four-state reset simulation ``tests/reset4`` (passes, beam_valid at
-       F+66), sign-off gate simulation from all-ones and random starts
-       (planned).
+     - Four-state reset simulation ``tests/reset4`` on the RTL (passes,
+       beam_valid at F+66). On the routed netlist of run C3 (RTL commit
+       d1562c0) it failed: the divider stayed unknown, because its clock
+       gate opened for the clear only in a two-edge window of the reset-age
+       register, and the forced power-up state
+       ``tests/reset4/powerup_divider.v`` then showed the divider out of
+       phase after a full reset on the RTL too (155 lock assertion
+       failures). Commit 7cd783f opens the gate by the divider's own reset;
+       both RTL runs pass on it. Sign-off gate simulation from all-ones and
+       three random starts passed on run C3's routed netlist, which those
+       starts did not expose.
    * - R7
      - A pairing enable decoded from the counter and read on a clk_d2 edge
        saw the old count in silicon and the new one in zero-delay

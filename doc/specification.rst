@@ -26,8 +26,11 @@ and registers is defined in the interface document, which wins where it is
 more precise than this specification. This document gives the structure,
 the budgets and their derivations.
 
-The RTL is frozen at commit d1562c0. Every later RTL change cites the
-report, review finding or failing test that calls for it.
+The RTL was frozen at commit d1562c0. Every later RTL change cites the
+report, review finding or failing test that calls for it. Since the
+freeze: commit 7cd783f (divider clock gate opened by the divider's reset,
+for the failing four-state reset simulation of the routed netlist, section
+8.1 step 3).
 
 2 Units and data flow
 =====================

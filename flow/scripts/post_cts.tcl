@@ -26,6 +26,13 @@ source $::env(UARU_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # ============================================================================
+# Scan enable tree, port buffers and chain-end lockups
+# ============================================================================
+
+set ::env(UARU_MODE_SDC) $::env(UARU_SDC_FILE)
+source $::env(UARU_FLOW)/scripts/scan_repairs.tcl
+
+# ============================================================================
 # Timing repair
 # ============================================================================
 
