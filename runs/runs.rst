@@ -9,15 +9,20 @@ Uaru-DBF flow runs
 =====================
 
 Every run below is ``make place`` (ORFS through detailed placement, eight
-threads) on the RTL of the commit named, except C1, which continues P4
-through the clock tree and global route. Slack is setup at the slow corner
+threads) on the RTL of the commit named, except the C runs: C1 continues P4
+through the clock tree and global route, C2 and C3 continue P7 through
+detailed routing (C2 stopped with 12 markers, slack from global routing)
+and, for C3, fill, extraction and GDS. C3's clk_bs slack and its hold are
+``signoff``'s, the worst over both modes and all corners (hold: shift mode,
+FF), its other slack the flow's report on the extracted parasitics, and
+its DRC count the sign-off deck's on its sample of windows. Slack is setup at the slow corner
 with ideal clocks, 5% OCV, the specification's uncertainties and scan flops
 in. C1's slack uses global-route parasitics and gives hold at FF. Hold,
 overflow and DRC are not measured before the clock tree. Cells count every
 placed standard cell with taps, and utilization counts cells, taps and
 macros over the core. P1 ran on the draft RTL that commit 67a0704 then
 committed. The runs that decided something have run records of their own
-beside this table (first synthesis, placement, clock tree).
+beside this table (first synthesis, placement, clock tree, routing).
 
 ==== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========
 Run  RTL      N1    Stage      clk_bs WNS   clk_bs TNS   Worst      Hold   Overfl DRC    Cells  Util.
@@ -31,4 +36,7 @@ C1   6d5232d  7     glob. rt.  +11.4        0            clk_d4 +16 +19.6  0    
 P5   f012cc5  7     placed     -51.1        -7,016       clk_d4 +63 --     --     --     64,631 52.3%
 P6   d11ca34  7     placed     -34.2        -471         clk_d4 +72 --     --     --     63,841 53.5%
 P7   d1562c0  7     placed     -31.6        -60.2        clk_d4 +87 --     --     --     65,342 52.5%
+C2   d1562c0  7     det. rt.   +10.3        0            clk_d4 +44 +5.0   0      12     --     --
+C3   d1562c0  7     GDS        +16.7        0            clk_d4 +56 -46.3  0      0      65,565 53.7%
+P8   7cd783f  7     placed     -29.7        -32.8        clk_d4 +67 --     --     --     64,750 52.3%
 ==== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========
