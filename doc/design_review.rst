@@ -38,8 +38,10 @@ specification and the test or run that covers it. Bench runs are named as in
        the divider listed apart (specification, section 6.2).
      - RTL lock assertion, active in every bench run (passes), bench run
        phase with a strobe at each of the four phases (passes), clock table
-       of clock tree run C1 (clk_bs/clk_d2 pair skew 103.8 ps at SS, open;
-       65.0 ps at FF).
+       of the routed run C3 (``make clock-table-ss`` and ``-ff``, extracted
+       parasitics): worst pair skew 75.7 ps at SS (clk_bs/clk_d2) and
+       47.7 ps at FF, within 80 ps; divider listed apart at -252.6 ps (SS).
+       Run C1 had 103.8 ps at SS.
    * - R2
      - Port to divider 45 ps, divider, multiplexer and root buffer about
        150 to 185 ps, and trees of 260 to 290 ps to halfband 2 at the far east
@@ -51,8 +53,12 @@ specification and the test or run that covers it. Bench runs are named as in
        and the capture buffers in the south-centre strip, clk_bs aimed 40 ps
        early (specification, section 6.3).
      - Clock table at SS and FF, including ``clk_d4_out``, against 350 and
-       420 ps: run C1 meets every cap at FF and misses at SS (clk_bs 405 ps,
-       clk_d2 426 ps, clk_d4 432 ps maximum), open.
+       420 ps. Routed run C3: FF meets every cap; at SS the divided clocks
+       meet theirs (clk_d2 400.0, clk_d4 388.4, clk_d4_out 318.0 ps) and
+       clk_bs misses (403.8 ps maximum, 324.6 ps mean), open. The port to
+       divider segment takes 71 ps against its 45 ps budget, and the budget
+       leaves no room for the clk_bs tree's spread (specification, section
+       6.3).
    * - R3
      - After an odd number of pending-state writes, presetn cleared the
        request toggle, the clk_bs side saw a change and loaded state 0. The
@@ -112,8 +118,9 @@ specification and the test or run that covers it. Bench runs are named as in
        edges that are not edges of the reading clock, with an RTL assertion
        at each such register.
      - RTL crossing assertions at every clk_bs register read by clk_d2 or
-       clk_d4, active in every bench run (pass), hold checks at the crossing
-       pairs in the timing runs (planned).
+       clk_d4, active in every bench run (pass); ``signoff`` hold on the
+       routed run C3 in functional mode: SS +18.9 ps, TT +4.3 ps, and FF
+       -3.7 ps on two scan-input paths only, none at a crossing pair.
    * - R8
      - The weight path holds about 3,400 flops, not 2,600, the read word
        travels about 100 um, not 40, and the half-cycle strobe path to the
@@ -124,7 +131,9 @@ specification and the test or run that covers it. Bench runs are named as in
        latency stays 4.
      - Run record "First synthesis", and placed strobe paths of +104 to
        +156 ps in run P4 and -3.3 ps to table 3 in run P7 (run record
-       "Placement P1 to P4"), open.
+       "Placement P1 to P4"); after routing, run C3's setup slack at SS is
+       +16.7 ps over every clk_bs path (``signoff``), so the strobe paths
+       close, with less than the 50 ps margin of this finding, open.
    * - C1
      - Separate reset synchronizers for the divider and the phase counter
        could release one cycle apart and start the two counters one cycle
