@@ -16,25 +16,34 @@ proc ::scan_sta_pin {iterm} {
   return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-# The scan enable is held by case analysis in both modes, so timing repair
-# never sees its net: run C3 left it unbuffered on about 10,600 SE pins
-# (sign-off: 547 ns of slew against 320 ps). It is repaired with the case
-# analysis lifted, which builds its buffer tree.
-set scan_enable [get_ports scan_en]
+# The scan enable and test mode are held by case analysis in both modes,
+# so timing repair never sees their nets: run C3 left the scan enable
+# unbuffered on about 10,600 SE pins (sign-off: 547 ns of slew against
+# 320 ps), and run C4 the test mode net at the clock multiplexers (1.3 ns).
+# They are repaired with the case analysis lifted, which builds their
+# buffer trees.
 set stream [open $::env(UARU_MODE_SDC)]
 set mode_sdc [read $stream]
 close $stream
-if {![regexp {set_case_analysis\s+([01])\s+\[get_ports\s+scan_en\]} $mode_sdc -> held]} {
+set held_values {}
+foreach {match value name} [regexp -all -inline \
+    {set_case_analysis\s+([01])\s+\[get_ports\s+(\w+)\]} $mode_sdc] {
+  dict set held_values $name $value
+}
+if {![dict exists $held_values scan_en]} {
   utl::error FLW 971 "scan_repairs.tcl: $::env(UARU_MODE_SDC) holds no case value on scan_en"
 }
-unset_case_analysis $scan_enable
+dict for {name value} $held_values {
+  unset_case_analysis [get_ports $name]
+}
 repair_design_helper
-set_case_analysis $held $scan_enable
+dict for {name value} $held_values {
+  set_case_analysis $value [get_ports $name]
+}
 
 # Every input port that switches in the mode reaches logic through a
 # buffer. Hold repair buffers most scan inputs; the others get one here.
-set held_ports [regexp -all -inline {set_case_analysis\s+[01]\s+\[get_ports\s+(\w+)\]} $mode_sdc]
-set held_ports [lmap {match name} $held_ports {set name}]
+set held_ports [dict keys $held_values]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] eq "CLOCK"
