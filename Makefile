@@ -74,6 +74,11 @@ ci: model reset4
 	$(SIGNOFF) run $(CONFIG) --only grid,macros -D variant=base -D stage=3_place --out build/signoff/ci_grid
 	$(MAKE) check-floorplan vt-share
 
+# The finished layout (defined before the rules that name it)
+LAYOUT_VARIANT = eco
+LAYOUT_RESULTS = $(FLOW_WORK)/results/asap7/uaru_dbf/$(LAYOUT_VARIANT)
+FINAL = $(LAYOUT_RESULTS)/6_final
+
 # The finished layout: the flow to GDS, then a timing ECO in each mode
 # (flow/scripts/eco.tcl), functional first
 $(FLOW_RESULTS)/6_final.odb:
@@ -95,9 +100,6 @@ signoff: layout
 # Own checks on the finished layout, for what sign-off does not measure
 # ----------------------------------------------------------------------------
 
-LAYOUT_VARIANT = eco
-LAYOUT_RESULTS = $(FLOW_WORK)/results/asap7/uaru_dbf/$(LAYOUT_VARIANT)
-FINAL = $(LAYOUT_RESULTS)/6_final
 NLDM  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_LIBS = $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeram_256x64.lib
 corner_libs = $(foreach vt,LVT RVT SLVT,$(sort $(filter-out %FAKE.lib %_250407.lib.gz,$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)))) $(MACRO_LIBS)
