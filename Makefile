@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/uaru_dbf.toml
 
 .PHONY: all model cases lint bench reset4 early check-floorplan scan-shift vt-share ci signoff clean \
-        layout eco final-checks bad-inputs check-final reset4-netlist vt-share-final clock-table-ss clock-table-ff bump-sources
+        layout eco eco-fixup final-checks bad-inputs check-final reset4-netlist vt-share-final clock-table-ss clock-table-ff bump-sources
 
 all: place
 
@@ -89,6 +89,14 @@ $(FLOW_WORK)/results/asap7/uaru_dbf/eco_func/6_final.odb: $(FLOW_RESULTS)/6_fina
 
 $(LAYOUT_RESULTS)/6_final.odb: $(FLOW_WORK)/results/asap7/uaru_dbf/eco_func/6_final.odb
 	$(MAKE) eco ECO_FROM=eco_func ECO_VARIANT=$(LAYOUT_VARIANT) ECO_MODE=shift
+	$(MAKE) eco-fixup
+
+# Names and listed threshold-voltage swaps on the finished layout, then its
+# final report and GDS again
+eco-fixup:
+	FIXUP_DB=$(LAYOUT_RESULTS)/6_1_fill.odb FIXUP_SWAPS=flow/eco_swaps.txt \
+	  openroad -exit -no_init flow/scripts/eco_fixup.tcl
+	$(ORFS_BUILT) FLOW_VARIANT=$(LAYOUT_VARIANT) do-6_report do-gds
 
 layout: $(LAYOUT_RESULTS)/6_final.odb
 

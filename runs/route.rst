@@ -264,3 +264,52 @@ flops, every pin and routing layer in the plan); ``make scan-shift``
 pass (16 chains shift zeros, ones and a random pattern);
 ``make reset4-netlist`` FAIL (beam_valid, clk_d4_out and scan_out unknown
 in all 415 samples).
+
+7 Run C4: the fixed RTL to GDS, then the timing ECO
+===================================================
+
+C4 runs the whole flow on RTL commit 7cd783f (the divider gate fix) with
+the scan repairs after the tree (commits 74c2240 and, for the ECO's second
+round, e7eff4e), in its own work folder at the same thread counts: ``make
+place``, ``cts``, ``route``, ``finish``, then ``make layout`` (timing ECO
+in functional mode, variant ``eco_func``, then in shift mode, variant
+``eco``).
+
+Placement P8: clk_bs -29.7 ps on 2 paths (``scan_out[8]`` and table 3),
+64,750 cells, 52.3% utilization, 9.2% SLVT.
+
+Clock tree, balance at SS (mean leaf latency):
+
+.. code-block:: text
+
+   Balance targets: clk_bs 352.9 ps, clk_d2 and clk_d4 392.9 ps
+   Balance round 1: clk_bs 307.0 clk_d2 358.8 clk_d4 392.9 ps
+   Balanced: clk_bs 372.2 clk_d2 402.8 clk_d4 392.9 ps
+
+Two delay buffers gave clk_bs 65 ps where 46 ps were wanted: the balance
+moves in steps of one BUFx4 (about 32 ps), so clk_bs ended 19 ps late.
+The scan repairs after the tree built the scan enable tree (1,061 buffers
+in 5 nets), buffered 15 scan inputs and put ``scan_lockup_end_12`` before
+``scan_out[12]``, whose chain ends on ``u_clkgen.u_sync_div.q`` on the
+early tap in this placement. Hold repair: 1,206 endpoints, 5,308 buffers.
+
+Global routing had no overflow, and detailed routing converged in five
+iterations, 26.9 minutes at twelve threads, 27.0 GB:
+
+.. code-block:: text
+
+   Number of violations: 12442, 854, 212, 7, 0
+
+``signoff --only slack,clocks,electrical`` on this layout before the ECO
+(variant base): slew 1.3 ns on the test mode net at the clock
+multiplexers (144 pins; held by case analysis like the scan enable, so
+``scan_repairs.tcl`` now lifts every held port, commit e7eff4e); hold
+func -0.4 / -11.5 / -16.8 ps at SS / TT / FF on 1 / 4 / 10 scan-input
+paths; hold shift -48.1 / -60.4 / -68.2 ps on 14 / 25 / 43 endpoints,
+again pclk registers into clk_bs registers.
+
+The timing ECO, functional mode: 172 hold endpoints, 149 buffers, 155
+cells added, 1,236 cells with their neighbours and 2,316 nets routed
+again; detailed routing 2,806, 90, 2, 2, 0 violations. Shift mode: the
+test mode tree (8 buffers in 3 nets), 96 hold endpoints, 210 buffers,
+218 cells added, 1,487 nets routed again.

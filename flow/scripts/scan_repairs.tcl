@@ -63,8 +63,11 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$unbuffered} {
+    # Plain names: insert_buffer appends a number, and a bracket before it
+    # leaves the net unnamed in the extracted parasitics (run C4)
+    set plain [regsub -all {[^A-Za-z0-9_]} [$net getName] _]
     insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $loads \
-      -buffer_name scan_port_buf_[$net getName] -net_name scan_port_[$net getName]
+      -buffer_name scan_port_buf_${plain}_ -net_name scan_port_${plain}_
     puts "Scan repair: buffer at port [$bterm getName], [llength $loads] loads"
   }
 }
