@@ -105,9 +105,12 @@ specification and the test or run that covers it. Bench runs are named as in
        ``tests/reset4/powerup_divider.v`` then showed the divider out of
        phase after a full reset on the RTL too (155 lock assertion
        failures). Commit 7cd783f opens the gate by the divider's own reset;
-       both RTL runs pass on it. Sign-off gate simulation from all-ones and
-       three random starts passed on run C3's routed netlist, which those
-       starts did not expose.
+       both RTL runs pass on it, and on run C4's routed netlist every
+       functional control output is known from R+16 (beam_valid rises at
+       R+74); ``scan_out`` stays unknown there, as the chains end on
+       datapath registers without reset, open. Sign-off gate simulation
+       from all-ones and three random starts passed on both routed
+       netlists; on C3 those starts did not expose the fault.
    * - R7
      - A pairing enable decoded from the counter and read on a clk_d2 edge
        saw the old count in silicon and the new one in zero-delay

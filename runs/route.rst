@@ -313,3 +313,55 @@ cells added, 1,236 cells with their neighbours and 2,316 nets routed
 again; detailed routing 2,806, 90, 2, 2, 0 violations. Shift mode: the
 test mode tree (8 buffers in 3 nets), 96 hold endpoints, 210 buffers,
 218 cells added, 1,487 nets routed again.
+
+8 Sign-off of run C4
+====================
+
+``signoff run signoff/uaru_dbf.toml --record -D work=build/flow_c4`` on
+the layout after both ECO rounds (variant eco), 24 minutes:
+
+.. code-block:: text
+
+   SIGNOFF FAIL uaru_dbf (not signed off): 22 passed; failed: power, parasitics, slack, clocks;
+   open: ir, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Timing closed: setup +16.0 / +17.8 / +19.1 ps and hold +18.8 / +11.0 /
++3.8 ps at SS / TT / FF, in both modes; no port register is off its mean.
+``slack`` and ``clocks`` failed only because their pending rows from C3
+had nothing left to cover. The misses:
+
+.. code-block:: text
+
+   fail slew/func/SS: 1 pins over; worst scan_out_buf_14/Y 0.3338 ns (at most 0.32)
+   fail SS: 30 of 67261 loaded nets have no or partial parasitics (unrouted or open?): scan_in[7], scan_in[8], scan_port_scan_in[0]5837, ...
+   error run: the parasitics do not fit the layout (net scan_port_buf_scan_in\[9\]5852 not found)
+
+The 30 nets are the port buffers inserted after the tree and their nets:
+``insert_buffer`` appends a number to the name it is given, and a bracket
+before that number leaves the net unnamed in the extracted parasitics,
+which also stopped the power run (and so the IR check). Routing found no
+open. ``flow/scripts/eco_fixup.tcl`` (``make eco-fixup``) renames such
+cells and nets, swaps ``scan_out_buf_14`` to its SLVT twin (same
+footprint, no wire changed), and the final report and GDS are made again;
+``scan_repairs.tcl`` now gives plain names.
+
+Own checks on C4's layout (``make final-checks``): Vt share 9.72% SLVT
+(pass); ``check-final`` pass (16 chains of 659 to 660 flops, 54.2%
+utilization); scan shift pass; four-state reset of the netlist FAIL on
+``scan_out`` only (unknown in 90 of 90 samples; beam_valid rises at R+74,
+22 clk_d4_out edges); clock table FAIL at SS and FF:
+
+.. code-block:: text
+
+   SS  clk_bs          6027     82.7    347.6    440.0    350  OVER
+   SS  clk_d2          1937    351.9    362.0    384.9    420  ok
+   SS  clk_d4          2142    319.7    351.8    380.8    420  ok
+   SS  clk_d4_out         1    311.3    311.3    311.3    420  ok
+   SS  clk_bs              37807    260.0     80  OVER   u_clkgen.u_sync_div.q$_DFF_P_/CLK -> scan_lockup_end_12/CLK
+   FF  clk_bs              37807    162.5     80  OVER   u_clkgen.u_sync_div.q$_DFF_P_/CLK -> scan_lockup_end_12/CLK
+
+Every other pair is within 50.6 ps at SS and 29.6 ps at FF. The 260 ps
+pair is the scan path from the early tap into the chain-end lockup
+latch, which is there to take that difference; the clock table counts
+the early tap's reset chain among the clk_bs sinks and lists only the
+two divider flops apart.

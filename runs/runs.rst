@@ -12,7 +12,8 @@ Every run below is ``make place`` (ORFS through detailed placement, eight
 threads) on the RTL of the commit named, except the C runs: C1 continues P4
 through the clock tree and global route, C2 and C3 continue P7 through
 detailed routing (C2 stopped with 12 markers, slack from global routing)
-and, for C3, fill, extraction and GDS. C3's clk_bs slack and its hold are
+and, for C3, fill, extraction and GDS; C4 continues P8 to GDS and through
+the timing ECO and fix-up. C3's and C4's clk_bs slack and hold are
 ``signoff``'s, the worst over both modes and all corners (hold: shift mode,
 FF), its other slack the flow's report on the extracted parasitics, and
 its DRC count the sign-off deck's on its sample of windows. Slack is setup at the slow corner
@@ -39,4 +40,5 @@ P7   d1562c0  7     placed     -31.6        -60.2        clk_d4 +87 --     --   
 C2   d1562c0  7     det. rt.   +10.3        0            clk_d4 +44 +5.0   0      12     --     --
 C3   d1562c0  7     GDS        +16.7        0            clk_d4 +56 -46.3  0      0      65,565 53.7%
 P8   7cd783f  7     placed     -29.7        -32.8        clk_d4 +67 --     --     --     64,750 52.3%
+C4   7cd783f  7     GDS, ECO   +16.0        0            clk_d4 +45 +3.8   0      0      66,075 54.2%
 ==== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========
