@@ -365,3 +365,25 @@ pair is the scan path from the early tap into the chain-end lockup
 latch, which is there to take that difference; the clock table counts
 the early tap's reset chain among the clk_bs sinks and lists only the
 two divider flops apart.
+
+9 Sign-off of run C4 after the fix-up
+=====================================
+
+``make eco-fixup`` renamed 30 cells and nets and swapped
+``scan_out_buf_14`` to ``BUFx2_ASAP7_75t_SL``; the final report and GDS
+were made again. The full run on that layout, 15 minutes at ``-j 10``:
+
+.. code-block:: text
+
+   SIGNOFF PASS uaru_dbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures (``runs/signoff.csv``, written by this run): setup +16.0 ps and
+hold +3.8 ps at worst over both modes and all corners (func SS / TT / FF
+setup +16.0 / +17.8 / +19.1 ps, hold +18.8 / +11.0 / +3.8 ps), IR 1.94% on
+VDD (13.6 mV) and 1.79% on VSS, power 55.1 mW at TT on the workload, 66,075
+placed cells, 54.2% utilization, 0 router and 0 DRC violations, coverage
+99.3% of lines and 99.0% of branches. The own checks on the same layout
+(``make final-checks``) gave the results of section 8 again: Vt share,
+floorplan and chains and scan shift pass; the clock table (clk_bs 440.0 ps
+at SS, the early-tap scan pair 260.0 and 162.5 ps) and the four-state
+netlist reset (``scan_out`` unknown) fail and stand in ``signoff/pending``.

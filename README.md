@@ -10,48 +10,54 @@ hold 256 beam states each, a sync strobe switches beams in 4 clk_bs cycles,
 two 256x64 buffers capture outputs for array calibration, and an APB3 register
 file runs on its own clock.
 
-![Routed uaru_dbf, run C3](runs/route.png)
+![Routed uaru_dbf, run C4](runs/route.png)
 
-The picture shows the routed layout of run C3 (RTL commit d1562c0, flow
-commit f97c4ce), supplies hidden: the four weight tables along the north
-edge with their M6 read wires, the two capture buffers in the south, element
-inputs on the west edge, beam outputs on the east edge, APB on the north.
+The picture shows the finished layout of run C4 (RTL commit 7cd783f, after
+both timing ECO rounds), supplies hidden: the four weight tables along the
+north edge with their M6 read wires, the two capture buffers in the south,
+element inputs on the west edge, beam outputs on the east edge, APB on the
+north.
 
 ## Status
 
-The block is not signed off. The RTL is frozen (commit d1562c0, with one
-change since, commit 7cd783f, for a failing test). Figures below name the
-run and commit they come from; the full sign-off run was made on run C3.
+The full sign-off run on run C4's finished layout (RTL commit 7cd783f,
+flow of commit 0818d98, layout variant eco) printed
+
+    SIGNOFF PASS uaru_dbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+in both modes (func, shift) at SS, TT and FF, and `runs/signoff.csv` holds
+its figures. The project's own targets that `signoff` does not measure are
+not all met: the clock table misses at SS and FF, and the four-state
+netlist reset leaves `scan_out` unknown (Open, below). The RTL is frozen
+(commit d1562c0, with one change since, commit 7cd783f, for a failing
+test). The figures below come from run C4 unless another run is named;
+its records are in `runs/route.rst`.
 
 Closed: the specification, interface and review documents; the bit-exact
 reference model and bench vectors; the full-size RTL at N1 = 7; the
 self-checking bench of eleven runs with coverage (99.3% of lines, 99.0% of
 branches) and mutants; constraints for both modes; the flow from RTL to a
 routed, streamed GDS with the project's own floorplan, pin, power-grid,
-scan, clock-tree and ECO scripts; a full sign-off run in both modes at
-every corner (run C3), in which 24 checks pass, among them gate simulation
-of the routed netlist, equivalence, RTL match, crossings, routing, DRC and
-LVS.
+scan, clock-tree, timing-ECO and fix-up scripts; setup and hold met in
+both modes at SS, TT and FF on run C4; full sign-off runs in both modes at
+every corner (run C3: FAIL on four checks; run C4: PASS).
 
-Open:
+Open (each in `signoff/pending`):
 
-- Run C3's sign-off failed four checks (ir, slack, clocks, electrical),
-  each recorded in `signoff/pending` and `runs/route.rst` with its cause.
-  The IR figure passes with each bump taken as a 16 um pad; the scan enable
-  tree, port buffers and the early-tap chain end are fixed in the flow
-  after the clock tree, and shift-mode hold in the timing ECO. These fixes
-  have not yet been through a sign-off run.
-- Run C4 (RTL commit 7cd783f, with those fixes) was being routed when this
-  README was written; see the status rows of `signoff/pending`.
-- clk_bs insertion delay at SS is 403.8 ps against the cap of 350 ps (run
-  C3); every other insertion and skew figure meets its cap at SS and FF.
-  The specification's latency budget leaves no room for the spread of the
-  clk_bs tree (specification, section 6.3).
-- The four-state reset simulation of the routed netlist failed on C3 (RTL
-  d1562c0): see Known weaknesses.
+- clk_bs insertion delay at SS: 440.0 ps against the cap of 350 ps (run
+  C4; C3 had 403.8 ps). The divided clocks meet their 420 ps cap. The
+  specification's latency budget leaves no room for the spread of the
+  clk_bs tree (specification, section 6.3), and the balance steps of one
+  BUFx4 overshot the target by 19 ps in C4.
+- The clock table counts the scan path from the divider's early tap into
+  the chain-end lockup latch as a clk_bs pair: 260.0 ps at SS and 162.5 ps
+  at FF against 80 ps. Every other pair meets 80 ps.
+- The four-state reset simulation of the routed netlist leaves `scan_out`
+  unknown, because the chains end on datapath registers without reset;
+  every functional control output is known from R+16 on run C4.
 - The block's own IR share (1% from the M9 pins down, integration notes,
   section 5) has not been measured apart; sign-off measures the drop from
-  the bumps (2.02% on VDD, 1.89% on VSS against 3%).
+  the bumps.
 - Hand-off views (abstract, Liberty timing model with the exported clock's
   latency) are not written yet.
 
@@ -59,47 +65,45 @@ Open:
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | at least 1.0 I/Q pair per beam per clk_d4 cycle | 1.0 | `signoff` bench figure, run C3 |
-| Beam-switch latency | at most 6 clk_bs cycles | 4 | `signoff` bench figure, run C3 |
-| Bench, 11 runs; coverage; mutants | pass; 90% lines and branches | pass; 99.3% and 99.0%; 100% and 95% caught | `signoff`, run C3 (RTL d1562c0); also on RTL 7cd783f |
-| Setup, func, SS / TT / FF | no negative slack | +16.7 / +115.3 / +144.8 ps | `signoff` slack, run C3 |
-| Hold, func, SS / TT / FF | no negative slack | +18.9 / +4.3 / -3.7 ps (missed, 2 endpoints) | `signoff` slack, run C3 |
-| Setup, shift, SS / TT / FF | no negative slack | +360.0 / +480.3 / +545.4 ps | `signoff` slack, run C3 |
-| Hold, shift, SS / TT / FF | no negative slack | -35.3 / -40.1 / -46.3 ps (missed) | `signoff` slack, run C3 |
-| Insertion delay, maximum, SS | 350 ps clk_bs, 420 ps divided | 403.8 (missed), 400.0, 388.4, clk_d4_out 318.0 ps | `make clock-table-ss`, run C3 |
-| Insertion delay, maximum, FF | as above | 265.9, 249.5, 254.8, 203.4 ps | `make clock-table-ff`, run C3 |
-| Skew within domains and at crossings | 80 ps | SS worst 75.7 ps (clk_bs/clk_d2); FF worst 47.7 ps | `make clock-table-ss/-ff`, run C3 |
-| Outline | about 1.5:1 | die 254.016 x 170.640 um = 43,345 um2 (1.489:1) | runs P7 and C3 |
-| Utilization at the start | 53% | 52.5% placed (P7); 53.7% routed (sign-off, C3) | `make check-floorplan`, `signoff` placement |
-| SLVT share | at most 32% of instances | 10.21% of 65,565 | `make vt-share-final`, run C3 |
-| Static IR drop, bump-fed | 3% per rail | 2.02% VDD, 1.89% VSS (16 um pads); 3.50% and 3.20% fed at one point a bump | `signoff --only power,ir`, run C3 |
-| Power, workload, TT | (reported) | 55.0 mW, 30.3 mW of it the macros' stated power | `signoff` power, run C3 |
-| Routing | no violations, signals on M2 to M7 | 0 router violations, 0 DRC | `signoff` routing and drc, run C3 |
+| Throughput | at least 1.0 I/Q pair per beam per clk_d4 cycle | 1.0 | `signoff` bench figure, run C4 |
+| Beam-switch latency | at most 6 clk_bs cycles | 4 | `signoff` bench figure, run C4 |
+| Bench, 11 runs; coverage; mutants | pass; 90% lines and branches | pass; 99.3% and 99.0%; 100% and 95% caught | `signoff`, run C4 |
+| Setup, func and shift, SS / TT / FF | no negative slack | +16.0 / +17.8 / +19.1 ps | `signoff` slack, run C4 |
+| Hold, func and shift, SS / TT / FF | no negative slack | +18.8 / +11.0 / +3.8 ps | `signoff` slack, run C4 |
+| Insertion delay, maximum, SS | 350 ps clk_bs, 420 ps divided | 440.0 (missed), 384.9, 380.8, clk_d4_out 311.3 ps | `make clock-table-ss`, run C4 |
+| Insertion delay, maximum, FF | as above | 292.0, 246.5, 255.2, 200.2 ps | `make clock-table-ff`, run C4 |
+| Skew within domains and at crossings | 80 ps | 260.0 ps SS, 162.5 ps FF on the early-tap scan pair (missed); every other pair at most 50.6 ps SS, 29.6 ps FF | `make clock-table-ss/-ff`, run C4 |
+| Outline | about 1.5:1 | die 254.016 x 170.640 um = 43,345 um2 (1.489:1) | runs P7, P8, C4 |
+| Utilization at the start | 53% | 52.3% placed (P8); 54.2% finished (C4) | `check_floorplan.py`, `signoff` placement |
+| SLVT share | at most 32% of instances | 9.72% | `make vt-share-final`, run C4 |
+| Static IR drop, bump-fed | 3% per rail | 1.94% VDD (13.6 mV), 1.79% VSS | `signoff` ir, run C4 (16 um pads; one point a bump read 3.50% and 3.20% on run C3) |
+| Power, workload, TT | (reported) | 55.1 mW, 30.3 mW of it the macros' stated power | `signoff` power, run C4 |
+| Routing and DRC | no violations, signals on M2 to M7 | 0 router violations, 0 DRC violations (deck on the tool's sample of windows) | `signoff` routing and drc, run C4 |
+| Scan | 16 chains, shift passes on the final netlist | 16 chains of 659 to 660 flops; zeros, ones and a random pattern shift through each | `make scan-shift`, `make check-final`, run C4 |
 | Halfband 1 stopband rejection | (N1 = 7 chosen for size) | 66.5 dB | `make model` |
 
 ## Known weaknesses
 
-- Four-state reset of the routed netlist (run C3, RTL d1562c0):
-  `make reset4-netlist` failed, with beam_valid, clk_d4_out and scan_out
-  unknown throughout. The cause was real: the divider's clock gate opened
-  for its clear only in a two-edge window of the reset-age register, which
-  some power-up states skip, leaving the divider out of phase after reset
-  (reproduced on the RTL by `tests/reset4/powerup_divider.v`). Commit
-  7cd783f fixes it; the netlist run has not been repeated on a layout of
-  that commit yet.
-- One mutant survives (on RTL 7cd783f number 106, `rtl/dbf_captrig.sv`
-  line 32). It changes the value that the capture-start timer cycles
-  through while idle, which starts or restarts nothing, so no test at the
-  ports can see it.
+- The divider fault of RTL d1562c0 (its clock gate opened for the clear
+  only in a window that some power-up states skip) passed the bench and
+  `signoff`'s gate simulation from random starts, and was found only by
+  the four-state simulation of the routed netlist; the forced power-up
+  state in `tests/reset4/powerup_divider.v` now covers it on the RTL.
+- One mutant survives (number 106, `rtl/dbf_captrig.sv` line 32). It
+  changes the value that the capture-start timer cycles through while idle,
+  which starts or restarts nothing, so no test at the ports can see it.
 - `signoff`'s DRC ran the kit's deck on 94 of the die's 468 windows (its
   own sample), and the kit has no LVS deck: LVS traced metal and vias to
   the cells' pins. The fakeram macros have no layout and count by their
   LEF.
 - Timing of paths through the SRAMs rests on their typical-only Liberty
   views and is an estimate, as `signoff` notes.
-- The fast-corner hold that the flow repairs reads the divided clocks'
-  latency with both corners loaded; the flow's report and the clock table
-  differ there, and `signoff` (one corner a session) is the reference.
+- The timing ECO and the fix-up were needed because the flow left the
+  scan enable, test mode and port buffers unrepaired and named inserted
+  buffers badly; the flow now does both after the clock tree, but no run
+  has yet gone from RTL to sign-off without the ECO.
+- The IR figure depends on the bump model (16 um pads, five feed points
+  each); with one point a bump, run C3 read 3.50% and 3.20%.
 
 ## Tools
 
