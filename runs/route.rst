@@ -387,3 +387,22 @@ placed cells, 54.2% utilization, 0 router and 0 DRC violations, coverage
 floorplan and chains and scan shift pass; the clock table (clk_bs 440.0 ps
 at SS, the early-tap scan pair 260.0 and 162.5 ps) and the four-state
 netlist reset (``scan_out`` unknown) fail and stand in ``signoff/pending``.
+
+10 Own checks on bad inputs
+===========================
+
+``make bad-inputs`` on run C4's finished layout (passes when every check
+below fails):
+
+.. code-block:: text
+
+   FAIL: SLVT share 40.00% is over the specification's 32%
+   FAIL: beam_valid unknown in 415 of 415 samples; clk_d4_out unknown in 415 of 415 samples; beam_valid never rose; clk_d4_out never rose; 429 assertions failed
+   break_chain: SI of \u_apb.cap_addr[0]$_SDFFE_PN0P_ (_001815_) tied to 0
+   chain 11    660 flops  invert 0  pclk,clk_bs              FAIL  scan_out[11] stuck at 0
+   FAIL: 1 of 16 chains do not shift
+   2 loads of clk_d4_tree moved behind 12 buffers
+   FAIL: 5 figures over their caps at FF
+
+The power-up state ``tests/reset4/powerup_divider.v`` failed on the RTL of
+commit d1562c0 (155 lock assertion failures) and passes on 7cd783f.
