@@ -14,21 +14,39 @@ create_clock -name clk_bs -period 833.333 [get_ports clk_bs]
 set_clock_uncertainty -setup 25 [get_clocks clk_bs]
 
 # Divided clocks
-set d2_root [get_pins u_clkgen.u_mux_d2.u_ao22/Y]
-set d4_root [get_pins u_clkgen.u_mux_d4.u_ao22/Y]
+# clk_d2 and clk_d4 start at the outputs of their divider registers. The flow
+# reads this file through uaru_dbf_flow.sdc, which moves both sources to the
+# test multiplexers, because the tree builder fails on a clock on a register
+# output.
+set d2_mux [get_pins u_clkgen.u_mux_d2.u_ao22/Y]
+set d4_mux [get_pins u_clkgen.u_mux_d4.u_ao22/Y]
+set d4_sense {}
 
-# clk_d2 is defined on its test multiplexer, the first gate after the divider
-# register, because the tree builder fails on a clock on a register's output.
-create_generated_clock -name clk_d2 -source [get_ports clk_bs] -divide_by 2 $d2_root
-set_clock_uncertainty -setup 50 [get_clocks clk_d2]
-
-# clk_d4 is defined on its test multiplexer for the same reason.
-create_generated_clock -name clk_d4 -source [get_ports clk_bs] -divide_by 4 $d4_root
+if {[info exists ::uaru_divided_source] && $::uaru_divided_source eq "multiplexer"} {
+  create_generated_clock -name clk_d2 -source [get_ports clk_bs] -divide_by 2 $d2_mux
+  create_generated_clock -name clk_d4 -source [get_ports clk_bs] -divide_by 4 $d4_mux
+} else {
+  # A divider register mapped to a cell with only an inverted output (QN)
+  # reaches its multiplexer through an inverter. Its clock is then defined
+  # inverted, so that both divided clocks still rise at the leaves with the
+  # clk_bs edge at time 0, as they do in the circuit.
+  foreach {clock ratio register} {clk_d2 2 u_clkgen.div_d2 clk_d4 4 u_clkgen.div_d4} {
+    set output [get_pins -of_objects [get_cells "$register\$*"] -filter "direction == output"]
+    set sense [expr {[get_name [[lindex $output 0] liberty_port]] eq "QN" ? "-invert" : ""}]
+    create_generated_clock -name $clock -source [get_ports clk_bs] -divide_by $ratio \
+        {*}$sense $output
+  }
+  set d4_sense $sense
+}
+set_clock_uncertainty -setup 50  [get_clocks clk_d2]
 set_clock_uncertainty -setup 100 [get_clocks clk_d4]
 
 # Forwarded clock
-create_generated_clock -name clk_d4_out -source $d4_root -master_clock clk_d4 \
-    -divide_by 1 [get_ports clk_d4_out]
+# A generated clock takes its edges from its master's definition, not from
+# the sense at its source pin, so it is inverted with clk_d4 to rise at the
+# port with the clk_bs edge at time 0.
+create_generated_clock -name clk_d4_out -source $d4_mux -master_clock clk_d4 \
+    -divide_by 1 {*}$d4_sense [get_ports clk_d4_out]
 set_clock_uncertainty -setup 100 [get_clocks clk_d4_out]
 
 # APB clock
