@@ -21,7 +21,7 @@ ifeq ($(strip $(VERILOG_FILES)),)
 $(error config.mk: no RTL files from $(UARU_ROOT)/design.json)
 endif
 
-export SDC_FILE        = $(UARU_FLOW)/constraints/uaru_dbf_func.sdc
+export SDC_FILE        = $(UARU_FLOW)/constraints/uaru_dbf_flow.sdc
 
 # The first flavour gives the flops and clock buffers
 export ASAP7_USE_VT    = LVT RVT SLVT
@@ -135,16 +135,20 @@ export UARU_CTS_CLUSTER_SIZE  = 30
 export UARU_CTS_CLUSTER_DIAM  = 60
 export MIN_CLK_ROUTING_LAYER  = M5
 
-# clk_bs leaves lead the divided leaves, see the specification's latency
-# budget. Root delays are built from the delay cell.
-export UARU_BS_LEAD           = 40
-export UARU_CTS_DELAY_CELL    = BUFx4_ASAP7_75t_L
+# Tree balance, see the specification's latency budget: clk_bs trails the
+# latest divided tree by at most the lead, and the divided trees stay within
+# the window of each other. Delay cells are BUFx2, RVT for the bulk and
+# SLVT for the rest.
+export UARU_BS_LEAD             = 60
+export UARU_DIVIDED_WINDOW      = 20
+export UARU_CTS_DELAY_CELL      = BUFx2_ASAP7_75t_R
+export UARU_CTS_FINE_DELAY_CELL = BUFx2_ASAP7_75t_SL
 
 # Timing is repaired in post_cts.tcl, once the SDC has been read against
 # the built tree. SDC_FILE is unset by then.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(UARU_FLOW)/scripts/post_cts.tcl
-export UARU_SDC_FILE          = $(UARU_FLOW)/constraints/uaru_dbf_func.sdc
+export UARU_SDC_FILE          = $(UARU_FLOW)/constraints/uaru_dbf_flow.sdc
 
 # ============================================================================
 # Routing

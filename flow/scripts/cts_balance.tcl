@@ -3,10 +3,9 @@
 # Root delays between clk_bs, clk_d2 and clk_d4
 # ============================================================================
 
-# The tree builder balances each tree on its own. Buffers in series at the
-# roots then place the clk_bs leaves UARU_BS_LEAD ahead of clk_d2, and the
-# clk_d4 leaves level with clk_d2, judged by mean leaf latency at the slow
-# corner.
+# The tree builder balances each tree on its own. Delay cells at the roots
+# then place the clk_bs leaves UARU_BS_LEAD ahead of clk_d2, and the clk_d4
+# leaves level with clk_d2.
 
 set block  [ord::get_db_block]
 set corner slow
@@ -17,35 +16,36 @@ source $::env(UARU_FLOW)/scripts/cts_latency.tcl
 # Root delays
 # ============================================================================
 
-# Buffers in series between a root buffer and the tree below it
-proc ::cts_insert_delay {net count cell} {
-  set driver [$net getFirstOutput]
-  lassign [::cts_pin_xy $driver] x y
+# Delay cells go in series ahead of a tree's head buffer, where each one
+# drives only the next cell's input. The head buffer keeps driving the tree,
+# so a cell adds its own delay and no more.
+proc ::cts_insert_delay {head count cell} {
+  set input [$head findITerm A]
+  lassign [::cts_pin_xy $input] x y
   for {set step 0} {$step < $count} {incr step} {
-    set name [$net getName]_delay
+    set feed [$input getNet]
+    set name [$head getName]_delay
     set index 0
-    while {[[ord::get_db_block] findNet ${name}_$index] ne "NULL"} {
+    while {[[ord::get_db_block] findInst ${name}_$index] ne "NULL"} {
       incr index
     }
     set delayed [::cts_net ${name}_$index]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      $iterm disconnect
-      $iterm connect $delayed
-    }
-    ::cts_buffer $cell ${name}_${index}_buf $x $y $net $delayed
+    $input disconnect
+    $input connect $delayed
+    ::cts_buffer $cell ${name}_$index $x $y $feed $delayed
   }
-  global_connect
 }
 
-set delay_cell $::env(UARU_CTS_DELAY_CELL)
-set lead       $::env(UARU_BS_LEAD)
-set roots [dict create \
-  clk_bs [$block findNet clk_bs_tree] \
-  clk_d2 [$block findNet clk_d2_tree] \
-  clk_d4 [$block findNet clk_d4_tree]]
+set coarse_cell $::env(UARU_CTS_DELAY_CELL)
+set fine_cell   $::env(UARU_CTS_FINE_DELAY_CELL)
+set lead        $::env(UARU_BS_LEAD)
+set trees [dict create]
+foreach tree {clk_bs clk_bs_fall clk_d2 clk_d2_fall clk_d4 clk_d4_fall} {
+  if {[$block findNet ${tree}_tree] ne "NULL"} {
+    dict set trees $tree ${tree}_tree
+  }
+}
+set divided [lsearch -all -inline -glob [dict keys $trees] clk_d*]
 
 # ============================================================================
 # Root buffers
@@ -54,7 +54,7 @@ set roots [dict create \
 # The tree builder moves the driver of each tree net to the centre of its
 # sinks. The head and root buffers go back to the root, so that they, and
 # not the trunk or a multiplexer, drive the wire to the top of the tree.
-foreach name {clk_bs_tree clk_d2_tree clk_d4_tree} {
+dict for {tree name} $trees {
   set driver [[[$block findNet $name] getFirstOutput] getInst]
   $driver setLocation {*}$::cts_root
 }
@@ -62,7 +62,7 @@ foreach name {clk_bs_tree clk_d2_tree clk_d4_tree} {
 # clk_d4 also drives the clk_d4_out buffer, and the tree builder puts its
 # registers behind one more buffer for that. The registers' tree hangs on
 # the root net directly instead, and clk_d4_out keeps its early branch.
-foreach name {clk_bs_tree clk_d2_tree clk_d4_tree} {
+dict for {tree name} $trees {
   set split [$block findNet ${name}_regs]
   if {$split eq "NULL"} {
     continue
@@ -80,53 +80,183 @@ foreach name {clk_bs_tree clk_d2_tree clk_d4_tree} {
 }
 
 # ============================================================================
+# Leaf balance
+# ============================================================================
+
+# The tree builder left regions of the clk_bs trees up to 60 ps apart (trial
+# X1 at the clock-tree stage). Every earlier leaf of the two clk_bs trees gets
+# delay cells ahead of its leaf buffer, up to the latest leaf of both trees,
+# which lifts their mean towards the divided trees without raising their
+# latest sink. The divided trees are left as built, since their latest sinks
+# bind their cap.
+proc ::cts_leaf_nets_below {root} {
+  set leaves {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[get_property [::cts_sta_pin $iterm] is_register_clock]} {
+        incr registers
+        continue
+      }
+      set cell [get_lib_cells -of_objects [::cts_sta_inst [$iterm getInst]]]
+      if {[$cell is_buffer] || [$cell is_inverter]} {
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc ::cts_leaf_latency {net corner} {
+  set worst ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set pin [::cts_sta_pin $iterm]
+    if {![get_property $pin is_register_clock]} {
+      continue
+    }
+    set time [::cts_pin_latency $pin $corner]
+    if {$time ne "" && ($worst eq "" || $time > $worst)} {
+      set worst $time
+    }
+  }
+  return $worst
+}
+
+proc ::cts_leaf_table {roots corner} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set table {}
+  foreach root $roots {
+    foreach net [::cts_leaf_nets_below [[ord::get_db_block] findNet $root]] {
+      set time [::cts_leaf_latency $net $corner]
+      if {$time ne ""} {
+        dict set table [$net getName] $time
+      }
+    }
+  }
+  return $table
+}
+
+set leaf_roots {clk_bs_tree clk_bs_fall_tree}
+set leaves [::cts_leaf_table $leaf_roots $corner]
+set latest [tcl::mathfunc::max {*}[dict values $leaves]]
+puts [format "Leaf balance: %d clk_bs leaves, %.1f to %.1f ps" [dict size $leaves] \
+        [tcl::mathfunc::min {*}[dict values $leaves]] $latest]
+set ranked [lsort -real -decreasing -stride 2 -index 1 $leaves]
+puts "Latest leaves: [join [lmap {name time} [lrange $ranked 0 15] {format "%s %.1f" $name $time}] {, }]"
+
+# Cell delays at SS ahead of a leaf buffer, from trial X2. The fine cell is
+# counted with 6 ps to spare, so that no leaf lands more than 6 ps late.
+set leaf_step [dict create $coarse_cell 31.0 $fine_cell 20.0]
+for {set round 1} {$round <= 3} {incr round} {
+  set cell  [expr {$round == 1 ? $coarse_cell : $fine_cell}]
+  set delay [dict get $leaf_step $cell]
+  set spare [expr {$round == 1 ? 0.0 : 6.0}]
+  set added 0
+  dict for {name time} $leaves {
+    set count [expr {int(floor(($latest - $time + $spare) / $delay))}]
+    if {$count > 0} {
+      set driver [[[$block findNet $name] getFirstOutput] getInst]
+      ::cts_insert_delay $driver $count $cell
+      incr added $count
+    }
+  }
+  if {!$added} {
+    break
+  }
+  global_connect
+  set leaves [::cts_leaf_table $leaf_roots $corner]
+  puts [format "Leaf balance round %d: %d x %s, leaves %.1f to %.1f ps" $round $added $cell \
+          [tcl::mathfunc::min {*}[dict values $leaves]] [tcl::mathfunc::max {*}[dict values $leaves]]]
+}
+
+# ============================================================================
 # Balance
 # ============================================================================
 
-# The targets are fixed from the first measurement, so that a root delay
-# that comes out long never raises the others. Each buffer's delay is
-# learned from the round before, and a residual of half a buffer remains.
-proc ::cts_measure {corner} {
+# The earlier divided trees are raised to within UARU_DIVIDED_WINDOW of the
+# latest one, by mean leaf latency at the slow corner. The clk_bs trees are
+# raised only where they trail the later divided tree by more than
+# UARU_BS_LEAD, since each picosecond there adds to the clk_bs cap. Coarse
+# cells take up the bulk and fine cells the rest, each cell's delay learned
+# from the round before.
+proc ::cts_measure {trees corner} {
   estimate_parasitics -placement
   set means {}
-  foreach clock {clk_bs clk_d2 clk_d4} {
-    dict set means $clock [::cts_mean_latency $clock $corner]
+  dict for {tree name} $trees {
+    dict set means $tree [::cts_tree_mean [[ord::get_db_block] findNet $name] $corner]
   }
   return $means
 }
 
-set means [::cts_measure $corner]
-set target [expr {max([dict get $means clk_d2], [dict get $means clk_d4], \
-                      [dict get $means clk_bs] + $lead)}]
-set wanted [dict create clk_bs [expr {$target - $lead}] clk_d2 $target clk_d4 $target]
-set step   [dict create clk_bs 30.0 clk_d2 30.0 clk_d4 30.0]
-puts [format "Balance targets: clk_bs %.1f ps, clk_d2 and clk_d4 %.1f ps" \
-        [dict get $wanted clk_bs] $target]
+set window [expr {double($::env(UARU_DIVIDED_WINDOW))}]
+set means  [::cts_measure $trees $corner]
+set later  [tcl::mathfunc::max {*}[lmap tree $divided {dict get $means $tree}]]
+set wanted [dict create]
+foreach tree {clk_bs clk_bs_fall} {
+  dict set wanted $tree [expr {max([dict get $means $tree], $later - $lead)}]
+}
+foreach tree $divided {
+  dict set wanted $tree [expr {max([dict get $means $tree], $later - $window / 2)}]
+}
+
+# clk_d2 crosses with clk_bs on one side and clk_d4 on the other, so it aims
+# midway between the clk_bs trees and the later divided tree (trial X3:
+# raised to clk_d4, it left 95.5 ps at a clk_bs to clk_d2 pair).
+set bs_mean [tcl::mathfunc::max [dict get $wanted clk_bs] [dict get $wanted clk_bs_fall]]
+foreach tree {clk_d2 clk_d2_fall} {
+  if {[dict exists $means $tree]} {
+    dict set wanted $tree [expr {max([dict get $means $tree], ($bs_mean + $later) / 2)}]
+  }
+}
+set step [dict create $coarse_cell 31.0 $fine_cell 20.0]
+puts "Balance targets: [join [lmap {tree value} $wanted {format "%s %.1f" $tree $value}] {, }] ps"
 
 for {set round 1} {$round <= 4} {incr round} {
-  puts [format "Balance round %d: clk_bs %.1f clk_d2 %.1f clk_d4 %.1f ps" $round \
-          [dict get $means clk_bs] [dict get $means clk_d2] [dict get $means clk_d4]]
+  puts "Balance round $round: [join [lmap {tree mean} $means {format "%s %.1f" $tree $mean}] {, }] ps"
+  set cell  [expr {$round == 1 ? $coarse_cell : $fine_cell}]
+  set spare [expr {$round == 1 ? 0.0 : 6.0}]
   set added {}
-  foreach clock {clk_bs clk_d2 clk_d4} {
-    set short [expr {[dict get $wanted $clock] - [dict get $means $clock]}]
-    set count [expr {int(round($short / [dict get $step $clock]))}]
+  dict for {tree name} $trees {
+    set short [expr {[dict get $wanted $tree] - [dict get $means $tree]}]
+    set count [expr {int(floor(($short + $spare) / [dict get $step $cell]))}]
     if {$count > 0} {
-      puts [format "  %s: %.1f ps short, %d x %s" $clock $short $count $delay_cell]
-      ::cts_insert_delay [dict get $roots $clock] $count $delay_cell
-      dict set added $clock $count
+      puts [format "  %s: %.1f ps short, %d x %s" $tree $short $count $cell]
+      ::cts_insert_delay [[[$block findNet $name] getFirstOutput] getInst] $count $cell
+      dict set added $tree $count
     }
   }
-  if {![dict size $added]} {
+  if {![dict size $added] && $round > 1} {
     break
   }
+  global_connect
   set before $means
-  set means [::cts_measure $corner]
-  dict for {clock count} $added {
-    set gain [expr {([dict get $means $clock] - [dict get $before $clock]) / $count}]
-    if {$gain > 5.0} {
-      dict set step $clock $gain
+  set means [::cts_measure $trees $corner]
+  set gains {}
+  dict for {tree count} $added {
+    lappend gains [expr {([dict get $means $tree] - [dict get $before $tree]) / $count}]
+  }
+  if {[llength $gains]} {
+    set gain [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
+    if {$gain > 3.0} {
+      dict set step $cell $gain
+      puts [format "  %s: %.1f ps a cell" $cell $gain]
     }
   }
 }
-puts [format "Balanced: clk_bs %.1f clk_d2 %.1f clk_d4 %.1f ps" \
-        [dict get $means clk_bs] [dict get $means clk_d2] [dict get $means clk_d4]]
+puts "Balanced: [join [lmap {tree mean} $means {format "%s %.1f" $tree $mean}] {, }] ps"

@@ -17,47 +17,98 @@ proc ::cts_active_edge {vertex} {
   return $edge
 }
 
-# Late latencies (ps) of the clock's register pins off the early tap,
-# which is the clk_bs_root net and the clock gate's output
-proc ::cts_latencies {clock corner} {
-  set found {}
+# Late latency (ps) of the active edge at one register clock pin, from the
+# edge of the clock that reaches it, at one corner
+proc ::cts_pin_latency {pin corner} {
+  set vertex [lindex [$pin vertices] 0]
+  set edge [::cts_active_edge $vertex]
+  if {$edge eq ""} {
+    return ""
+  }
+  set worst ""
+  set paths [$vertex path_iterator $edge max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![regexp "^\\S+ $corner \\S+ (\\S+) (\[v^\]) \\(clock prop" [$path tag] -> clock mark]} {
+      continue
+    }
+    set edge_time [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
+    set time [expr {([$path arrival] - $edge_time) * 1e12}]
+    if {$worst eq "" || $time > $worst} {
+      set worst $time
+    }
+  }
+  $paths finish
+  return $worst
+}
+
+# Register clock pins below a tree net, through its buffers
+proc ::cts_tree_sinks {root} {
+  set sinks {}
+  set pending [list $root]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [::cts_sta_pin $iterm]
+      if {[get_property $pin is_register_clock]} {
+        lappend sinks $pin
+        continue
+      }
+      set cell [get_lib_cells -of_objects [::cts_sta_inst [$iterm getInst]]]
+      if {[$cell is_buffer] || [$cell is_inverter]} {
+        set output [[$iterm getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend pending [$output getNet]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+# Latencies (ps) of the register clock pins below a tree net
+proc ::cts_tree_latencies {root corner} {
   sta::worst_slack_cmd max
+  set found {}
+  foreach pin [::cts_tree_sinks $root] {
+    set time [::cts_pin_latency $pin $corner]
+    if {$time ne ""} {
+      lappend found $time
+    }
+  }
+  if {![llength $found]} {
+    utl::error FLW 945 "cts_latency.tcl: no propagated latency below [$root getName] at $corner"
+  }
+  return $found
+}
+
+proc ::cts_tree_mean {root corner} {
+  set values [::cts_tree_latencies $root $corner]
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Latencies (ps) of a clock's register pins off the early tap, which is the
+# clk_bs_root net and the clock gate's output
+proc ::cts_latencies {clock corner} {
+  sta::worst_slack_cmd max
+  set found {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net eq "NULL" || [$net getName] eq "clk_bs_root"
         || [string match ICG* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
       continue
     }
-    set vertex [lindex [$pin vertices] 0]
-    set edge [::cts_active_edge $vertex]
-    if {$edge eq ""} {
-      continue
-    }
-    set worst ""
-    set paths [$vertex path_iterator $edge max]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp "^\\S+ $corner \\S+ $clock (\[v^\]) \\(clock prop" [$path tag] -> mark]} {
-        continue
-      }
-      set edge_time [[sta::find_clock $clock] time [expr {$mark eq "^" ? "rise" : "fall"}]]
-      set time [expr {([$path arrival] - $edge_time) * 1e12}]
-      if {$worst eq "" || $time > $worst} {
-        set worst $time
-      }
-    }
-    $paths finish
-    if {$worst ne ""} {
-      lappend found $worst
+    set time [::cts_pin_latency $pin $corner]
+    if {$time ne ""} {
+      lappend found $time
     }
   }
   if {![llength $found]} {
-    utl::error FLW 945 "cts_latency.tcl: no propagated latency for $clock at $corner"
+    utl::error FLW 946 "cts_latency.tcl: no propagated latency for $clock at $corner"
   }
   return $found
-}
-
-proc ::cts_mean_latency {clock corner} {
-  set values [::cts_latencies $clock $corner]
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }

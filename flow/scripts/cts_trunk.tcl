@@ -113,6 +113,45 @@ while {[llength $pending]} {
   }
 }
 
+# A divider flop with only an inverted output (QN) drives its multiplexer
+# through an inverter. It becomes DFFHQx4, whose true output drives the
+# multiplexer directly, which takes the inverter off the divided clocks'
+# path. The sign-off constraints then define clk_d2 and clk_d4 at a true
+# output, with no inversion between the register and the leaves.
+foreach name [dict keys $divider] {
+  set inst [[ord::get_db_block] findInst $name]
+  if {![string match DFFHQNx* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set qn_net [[$inst findITerm QN] getNet]
+  set loads {}
+  foreach iterm [$qn_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  set inverter [[lindex $loads 0] getInst]
+  if {[llength $loads] != 1 || ![string match INVx* [[$inverter getMaster] getName]]} {
+    ::cts_fail "divider flop $name does not drive a single inverter"
+  }
+  set q_net [[$inverter findITerm Y] getNet]
+  set clock [[$inst findITerm CLK] getNet]
+  set data  [[$inst findITerm D] getNet]
+  lassign [$inst getLocation] x y
+  odb::dbInst_destroy $inverter
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $qn_net
+  set flop [odb::dbInst_create $block [::cts_master DFFHQx4_ASAP7_75t_SL] $name]
+  $flop setLocation $x $y
+  $flop setPlacementStatus PLACED
+  [$flop findITerm CLK] connect $clock
+  [$flop findITerm D] connect $data
+  [$flop findITerm Q] connect $q_net
+  dict set divider $name [sta::find_instance $name]
+  dict set early $name [sta::find_instance $name]
+  puts "Divider flop $name: DFFHQx4 with a true output, inverter removed"
+}
+
 # The divider flops share one gated clock net
 set gated_net ""
 foreach inst [dict values $divider] {
@@ -282,13 +321,28 @@ foreach iterm [concat [lrange $early_pins 1 end] $test_inputs] {
 }
 ::cts_buffer $trunk_cell clk_bs_root_buf $root_x $root_y $drive $root_net
 
-set tree_net [::cts_net clk_bs_tree]
+# Falling-edge registers (the tables' write data, mostly) get a tree of
+# their own. A falling edge crosses the buffers about 30 ps slower than a
+# rising one, so on a shared tree they made its latest sinks (run C4).
+set rising {}
+set falling {}
 foreach iterm $balanced {
-  $iterm disconnect
-  $iterm connect $tree_net
+  if {[regexp {^(SDFL|DFFL)} [[[$iterm getInst] getMaster] getName]]} {
+    lappend falling $iterm
+  } else {
+    lappend rising $iterm
+  }
 }
-::cts_buffer $trunk_cell clk_bs_tree_buf $root_x $root_y $drive $tree_net
-lappend ::cts_trunk_nets clk_bs_root clk_bs_tree
+foreach {name sinks} [list clk_bs_tree $rising clk_bs_fall_tree $falling] {
+  set tree_net [::cts_net $name]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $tree_net
+  }
+  ::cts_buffer $trunk_cell ${name}_buf $root_x $root_y $drive $tree_net
+}
+puts "clk_bs tree: [llength $rising] rising-edge sinks, [llength $falling] falling-edge sinks"
+lappend ::cts_trunk_nets clk_bs_root clk_bs_tree clk_bs_fall_tree
 
 # ============================================================================
 # Divider at the root
@@ -347,22 +401,44 @@ foreach inst [dict values $divider] {
 
 # Each divided clock leaves its multiplexer through a root buffer beside
 # it. clk_d4_out leaves through its own buffer, which the clk_d4 tree
-# treats as a sink.
-set tree_nets [list clk_bs_tree]
+# treats as a sink. The capture buffers' falling-edge write-data registers
+# on clk_d4 get a tree of their own, as on clk_bs.
+set tree_nets [list clk_bs_tree clk_bs_fall_tree]
 foreach name {clk_d2 clk_d4} {
   set source [lindex [[sta::find_clock $name] sources] 0]
   set mux [sta::sta_to_db_inst [$source instance]]
   $mux swapMaster [::cts_master $::env(UARU_MUX_CELL)]
   set mux_net [::cts_net_of_pin $source]
-  set tree_net [::cts_net ${name}_tree]
+  set rising {}
+  set falling {}
   foreach iterm [$mux_net getITerms] {
-    if {![$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[regexp {^(SDFL|DFFL)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend falling $iterm
+    } else {
+      lappend rising $iterm
+    }
+  }
+  if {[llength $falling] < $::env(UARU_CTS_CLUSTER_SIZE)} {
+    set rising [concat $rising $falling]
+    set falling {}
+  }
+  foreach {tree sinks} [list ${name}_tree $rising ${name}_fall_tree $falling] {
+    if {![llength $sinks]} {
+      continue
+    }
+    set tree_net [::cts_net $tree]
+    foreach iterm $sinks {
       $iterm disconnect
       $iterm connect $tree_net
     }
+    ::cts_buffer $::env(UARU_DIVIDED_ROOT) [string map {_tree _root_buf} $tree] \
+      $root_x $root_y $mux_net $tree_net
+    lappend tree_nets $tree
   }
-  ::cts_buffer $::env(UARU_DIVIDED_ROOT) ${name}_root_buf $root_x $root_y $mux_net $tree_net
-  lappend tree_nets ${name}_tree
+  puts "$name tree: [llength $rising] rising-edge sinks, [llength $falling] falling-edge sinks"
 }
 
 # pclk takes a buffer at its pin, then passes its test multiplexer

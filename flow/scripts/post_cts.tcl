@@ -29,7 +29,8 @@ set_propagated_clock [all_clocks]
 # Scan enable tree, port buffers and chain-end lockups
 # ============================================================================
 
-set ::env(UARU_MODE_SDC) $::env(UARU_SDC_FILE)
+# Case values are read from the functional SDC itself
+set ::env(UARU_MODE_SDC) $::env(UARU_FLOW)/constraints/uaru_dbf_func.sdc
 source $::env(UARU_FLOW)/scripts/scan_repairs.tcl
 
 # ============================================================================
