@@ -294,8 +294,89 @@ def wire_layers(wire):
             layers.append(layer)
 
 
+FLOP = r"(DFF|SDF[HL]x)"
+LATCH = r"D[HL]Lx"
+MODE_PORT = "test_mode"
+
+
+def driver_of(net):
+    """The instance output pin that drives a net, or None."""
+    return next((t for t in net.getITerms() if t.isOutputSignal()), None)
+
+
+def signal_inputs(inst, skip=()):
+    return [t for t in inst.getITerms() if t.isInputSignal() and t.getNet() is not None
+            and t.getSigType() not in ("POWER", "GROUND") and t.getMTerm().getName() not in skip]
+
+
+def registers_behind(net, through_clock_gates, memo, depth=0):
+    """Flops, latches and macros reached backwards from a net through logic."""
+    key = net.getName()
+    if key in memo:
+        return memo[key]
+    if depth > 64:
+        stop(f"net {key} is more than 64 cells from a register")
+    found = set()
+    driver = driver_of(net)
+    if driver is not None:
+        inst = driver.getInst()
+        master = inst.getMaster().getName()
+        if re.match(FLOP, master) or re.match(LATCH, master) or inst.getMaster().isBlock():
+            found.add(inst.getName())
+        elif re.match(r"ICGx", master):
+            if through_clock_gates:
+                for iterm in signal_inputs(inst):
+                    if iterm.getMTerm().getName() == "CLK":
+                        found |= registers_behind(iterm.getNet(), True, memo, depth + 1)
+        else:
+            for iterm in signal_inputs(inst):
+                found |= registers_behind(iterm.getNet(), through_clock_gates, memo, depth + 1)
+    memo[key] = found
+    return found
+
+
+def early_tap(block):
+    """The divider flops, which drive clock pins, and every register in the
+    fan-in of their data pins, found from the netlist alone."""
+    clock_memo, data_memo = {}, {}
+    divider = set()
+    for inst in block.getInsts():
+        master = inst.getMaster().getName()
+        if not (re.match(FLOP, master) or re.match(LATCH, master)):
+            continue
+        for iterm in signal_inputs(inst):
+            if iterm.getMTerm().getName() == "CLK":
+                divider |= registers_behind(iterm.getNet(), True, clock_memo)
+    early = set(divider)
+    pending = list(divider)
+    while pending:
+        inst = block.findInst(pending.pop())
+        for iterm in signal_inputs(inst, skip=("CLK", "SE", "SI")):
+            for name in registers_behind(iterm.getNet(), False, data_memo):
+                if name not in early:
+                    early.add(name)
+                    pending.append(name)
+    return divider, early
+
+
+def from_mode_port(net):
+    """True if a net is test_mode, directly or through buffers."""
+    for _ in range(16):
+        if any(b.getName() == MODE_PORT for b in net.getBTerms()):
+            return True
+        driver = driver_of(net)
+        if driver is None or not re.match(r"(BUF|HB)", driver.getInst().getMaster().getName()):
+            return False
+        inputs = signal_inputs(driver.getInst())
+        if len(inputs) != 1:
+            return False
+        net = inputs[0].getNet()
+    return False
+
+
 def scan_successors(net, seen):
-    """SI pins and ports reached from a net through buffers, inverters and lockups."""
+    """SI pins and ports reached from a net through buffers, inverters, lockups
+    and the test_mode gates at scan_out."""
     found = []
     for bterm in net.getBTerms():
         if bterm.getIoType() == "OUTPUT" and bterm.getName().startswith("scan_out["):
@@ -306,18 +387,20 @@ def scan_successors(net, seen):
         inst = iterm.getInst()
         master = inst.getMaster().getName()
         pin = iterm.getMTerm().getName()
+        gate = (re.match(r"AND2x", master) is not None and
+                all(from_mode_port(t.getNet()) for t in signal_inputs(inst, skip=(pin,))))
         if re.match(r"SDF[HL]x", master) and pin == "SI":
             found.append(("flop", inst.getName(), 0, []))
-        elif (re.match(r"(BUF|HB)", master) or re.match(r"D[HL]Lx", master) and pin == "D" or
-              re.match(r"INV", master)) and inst.getName() not in seen:
+        elif (re.match(r"(BUF|HB)", master) or re.match(LATCH, master) and pin == "D" or
+              re.match(r"INV", master) or gate) and inst.getName() not in seen:
             seen.add(inst.getName())
             out = next((t for t in inst.getITerms() if t.isOutputSignal()), None)
             if out is None or out.getNet() is None:
                 continue
             flip = 1 if master.startswith("INV") else 0
-            lockup = [inst.getName()] if re.match(r"D[HL]Lx", master) else []
-            for kind, name, parity, latches in scan_successors(out.getNet(), seen):
-                found.append((kind, name, parity ^ flip, lockup + latches))
+            passed = [("gate" if gate else "lockup", inst.getName())] if gate or re.match(LATCH, master) else []
+            for kind, name, parity, through in scan_successors(out.getNet(), seen):
+                found.append((kind, name, parity ^ flip, passed + through))
     return found
 
 
@@ -330,8 +413,15 @@ def check_scan(block, stage, chains_file):
             flops[inst.getName()] = inst
         elif re.match(r"DFF", master):
             plain.append(inst.getName())
-    judge(not plain and flops, "scan flops",
-          f"{len(flops)} scan flops, {len(plain)} plain {plain[:4]}")
+    judge(bool(flops), "scan flops", f"{len(flops)} scan flops")
+
+    # Exactly the early tap stays plain and off the chains
+    divider, early = early_tap(block)
+    stray = sorted(set(plain) - early)
+    scanned = sorted(early & set(flops))
+    judge(bool(divider) and not stray and not scanned, "plain flops",
+          f"{len(plain)} plain, early tap {len(early)} registers with {len(divider)} divider flops; "
+          f"plain off the tap {stray[:4]}, scan flops on it {scanned[:4]}")
 
     tie = block.findNet("scan_si_tie")
     if stage == "floorplan":
@@ -355,12 +445,17 @@ def check_scan(block, stage, chains_file):
             if len(nexts) != 1:
                 problems.append(f"chain {index} forks or stops after {count} flops ({len(nexts)} ways)")
                 break
-            kind, name, _, _ = nexts[0]
+            kind, name, _, through = nexts[0]
+            gates = [element for element in through if element[0] == "gate"]
             if kind == "port":
                 if name != f"scan_out[{index}]":
                     problems.append(f"chain {index} ends on {name}")
+                if len(gates) != 1:
+                    problems.append(f"chain {index} reaches {name} through {len(gates)} {MODE_PORT} gates")
                 lengths[index] = count
                 break
+            if gates:
+                problems.append(f"chain {index} passes {gates[0][1]} before {name}")
             if name in visited:
                 problems.append(f"chain {index} meets {name} a second time")
                 break
@@ -376,7 +471,7 @@ def check_scan(block, stage, chains_file):
             problems.append(f"chain {index} has a falling-edge flop after a rising-edge one")
 
     judge(not problems, "chains traced", "; ".join(problems[:4]) or
-          f"{len(lengths)} chains from scan_in to scan_out")
+          f"{len(lengths)} chains from scan_in through a {MODE_PORT} gate to scan_out")
     judge(len(lengths) == CHAINS and len(visited) == len(flops), "every flop on a chain",
           f"{len(visited)} of {len(flops)} scan flops in {len(lengths)} chains")
     if lengths:
@@ -387,12 +482,17 @@ def check_scan(block, stage, chains_file):
         judge(False, "chain file", "none given and none beside the database")
     else:
         listed = {}
+        unscanned = set()
         for line in open(chains_file):
             match = re.match(r"chain (\d+) .* flops (\d+) ", line)
             if match:
                 listed[int(match.group(1))] = int(match.group(2))
-        judge(listed == lengths, "chain file",
-              f"{chains_file} agrees" if listed == lengths else f"{chains_file} lists {listed}")
+            elif line.startswith("unscanned "):
+                unscanned.add(line.split()[1])
+        agrees = listed == lengths and unscanned == set(plain)
+        judge(agrees, "chain file",
+              f"{chains_file} agrees" if agrees else
+              f"{chains_file} lists {listed}, {len(unscanned)} unscanned against {len(plain)} plain")
 
 
 # ----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 # ============================================================================
 # scan_common.tcl
-# Cell lookup and clock tracing for the scan scripts
+# Cell lookup, clock tracing and the early tap
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -12,11 +12,12 @@
 foreach {name value} {
   scan_clock_port          clk_bs
   scan_enable_port         scan_en
+  scan_mode_port           test_mode
   scan_static_ports        {test_mode scan_en}
   scan_async_ports         {rst_n presetn}
   scan_sync_patterns       {*u_sync*}
   scan_sync_first_patterns {*stage1*}
-  scan_early_tap_patterns  {*u_clkgen?u_sync_div?* *u_clkgen?div_age*}
+  scan_divided_clocks      {clk_d2 clk_d4}
   scan_cell_vt             R
 } {
   if {![info exists ::$name]} {
@@ -207,4 +208,68 @@ proc scan_clock_domain {inst} {
 
   set falling [expr {[scan_is_falling [[$inst getMaster] getName]] ^ [lindex $shift_parity 0]}]
   return [list $key $falling]
+}
+
+# ----------------------------------------------------------------------------
+# Early tap
+# ----------------------------------------------------------------------------
+
+# The divider flops are the register startpoints behind the divided clocks'
+# sources, and every register in the fan-in of their data pins joins them.
+# Needs the SDC. Returns two dicts of full name to timer instance: the
+# divider flops and the whole tap.
+proc scan_early_tap {} {
+  set divider {}
+  foreach name $::scan_divided_clocks {
+    set clock [sta::find_clock $name]
+    if {$clock eq "NULL" || $clock eq ""} {
+      error "scan: clock $name is not defined"
+    }
+    set source [lindex [$clock sources] 0]
+    foreach start [get_fanin -to $source -startpoints_only -flat] {
+      if {![sta::Pin_is_top_level_port $start]} {
+        dict set divider [get_full_name [$start instance]] [$start instance]
+      }
+    }
+  }
+  if {[dict size $divider] != [llength $::scan_divided_clocks]} {
+    error "scan: expected one divider flop behind each of $::scan_divided_clocks, found [dict keys $divider]"
+  }
+
+  set early $divider
+  set pending [dict values $divider]
+  while {[llength $pending]} {
+    set inst [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set data {}
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {![regexp {/(CLK|SE|SI)$} [get_full_name $pin]]} {
+        lappend data $pin
+      }
+    }
+    if {![llength $data]} {
+      continue
+    }
+    foreach start [get_fanin -to $data -startpoints_only -flat] {
+      if {[sta::Pin_is_top_level_port $start]} {
+        continue
+      }
+      set name [get_full_name [$start instance]]
+      if {![dict exists $early $name]} {
+        dict set early $name [$start instance]
+        lappend pending [$start instance]
+      }
+    }
+  }
+  return [list $divider $early]
+}
+
+# Database names of the early tap, split as above
+proc scan_early_tap_names {} {
+  lassign [scan_early_tap] divider early
+  set names {}
+  foreach group [list $divider $early] {
+    lappend names [lmap inst [dict values $group] {[sta::sta_to_db_inst $inst] getName}]
+  }
+  return $names
 }

@@ -137,9 +137,6 @@ foreach inst [$block getInsts] {
     lappend plain [$inst getName]
   }
 }
-if {[llength $plain] > 0} {
-  error "scan_stitch: [llength $plain] flops are not scan flops: [lrange $plain 0 9]"
-}
 if {$unplaced > 0} {
   error "scan_stitch: $unplaced scan flops are not placed yet"
 }
@@ -147,43 +144,45 @@ if {[llength $flops] < $chain_count} {
   error "scan_stitch: [llength $flops] scan flops for $chain_count chains"
 }
 
+# Early tap: exactly its registers stay plain and off the chains
+lassign [scan_early_tap_names] dividers early
+set stray {}
+foreach name $plain {
+  if {$name ni $early} {
+    lappend stray $name
+  }
+}
+set scanned {}
+foreach name $early {
+  if {$name ni $plain} {
+    lappend scanned $name
+  }
+}
+if {[llength $stray] > 0} {
+  error "scan_stitch: [llength $stray] plain flops are off the early tap: [lrange $stray 0 9]"
+}
+if {[llength $scanned] > 0} {
+  error "scan_stitch: early tap registers are not plain flops: [lrange $scanned 0 9]"
+}
+set divider_nets [lmap name $dividers {[[scan_iterm [$block findInst $name] CLK] getNet] getName}]
+foreach inst $flops {
+  if {[[[scan_iterm $inst CLK] getNet] getName] in $divider_nets} {
+    error "scan_stitch: scan flop [$inst getName] shares the divider's clock"
+  }
+}
+
 # Clock domain and shift edge
-set generators {}
 foreach inst $flops {
   lassign [scan_clock_domain $inst] key falling
   set domain([$inst getName]) $key
   set fall([$inst getName]) $falling
-  if {[string match gen:* $key]} {
-    foreach name [split [string range $key 4 end] +] {
-      dict set generators $name 1
-    }
-  }
-}
-
-# Early tap: the divider flops, their clock net and named extras
-set early_nets {}
-foreach name [dict keys $generators] {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    lappend early_nets [[scan_iterm $inst CLK] getNet]
-  }
-}
-foreach inst $flops {
-  set name [$inst getName]
-  set early [dict exists $generators $name]
-  if {[lsearch -exact $early_nets [[scan_iterm $inst CLK] getNet]] >= 0} {
-    set early 1
-  }
-  if {$early || [scan_matches $name $::scan_early_tap_patterns]} {
-    set domain($name) early:$domain($name)
-  }
 }
 
 # Domain names from the SDC where a generated clock starts at a divider flop
 set labels [dict create]
 foreach {name key} [array get domain] {
-  if {[regexp {^(early:)?port:(.*)$} $key -> early port]} {
-    dict set labels $key [expr {$early eq "" ? $port : "$port-early"}]
+  if {[regexp {^port:(.*)$} $key -> port]} {
+    dict set labels $key $port
   }
 }
 foreach clock [all_clocks] {
@@ -210,9 +209,12 @@ foreach clock [all_clocks] {
 # Clock family: the port that a domain's clock comes from in functional mode
 foreach inst $flops {
   set name [$inst getName]
-  set key [string map {early: ""} $domain($name)]
-  if {[regexp {^gen:([^+]*)} $key -> generator] && [info exists domain($generator)]} {
-    set key [string map {early: ""} $domain($generator)]
+  set key $domain($name)
+  if {[regexp {^gen:([^+]*)} $key -> generator]} {
+    if {![info exists generator_family($generator)]} {
+      set generator_family($generator) [lindex [scan_clock_domain [$block findInst $generator]] 0]
+    }
+    set key $generator_family($generator)
   }
   set family($name) $key
 }
@@ -252,9 +254,7 @@ foreach inst $flops {
 }
 
 # Falling groups first, largest first, and the rising part opens with the
-# last falling domain. The early tap goes last, at the tail of the last chain:
-# a lockup after it would have to sit on the early tap too, and before CTS
-# nothing in the netlist puts it there.
+# last falling domain
 set order {}
 foreach edge {1 0} {
   set keys {}
@@ -272,14 +272,7 @@ foreach edge {1 0} {
     }
   }
   foreach key $keys {
-    if {$edge == 1 || ![string match early:* [lindex $key 1]]} {
-      lappend order [list $edge [lindex $key 1]]
-    }
-  }
-}
-dict for {group members} $groups {
-  if {[lindex $group 0] == 0 && [string match early:* [lindex $group 1]]} {
-    lappend order $group
+    lappend order [list $edge [lindex $key 1]]
   }
 }
 set sequence {}
@@ -356,6 +349,8 @@ foreach head $heads pin $pins {
 # Connect
 set latch_low [scan_find_master DLLx1_ASAP7_75t_$::scan_cell_vt]
 set latch_high [scan_find_master DHLx1_ASAP7_75t_$::scan_cell_vt]
+set gate_master [scan_find_master AND2x4_ASAP7_75t_$::scan_cell_vt]
+set mode_net [scan_port_net $block $::scan_mode_port]
 set records {}
 set total_wire 0
 set total_lockups 0
@@ -413,7 +408,9 @@ for {set c 0} {$c < $chain_count} {incr c} {
     set prev $inst
   }
 
-  # scan_out: the RTL tie goes, a buffer drives the port
+  # scan_out: the RTL tie goes. A gate at the pin passes the chain while
+  # test_mode is 1 and holds the port low in functional mode, because the
+  # tail flop may have no reset and would leave the port unknown.
   set out_net [$out_bterm getNet]
   if {$out_net eq "NULL"} {
     set out_net [odb::dbNet_create $block "scan_out\[$port\]"]
@@ -426,14 +423,24 @@ for {set c 0} {$c < $chain_count} {incr c} {
   if {[llength [$out_net getITerms]] > 0} {
     error "scan_stitch: scan_out\[$port\] has other loads"
   }
-  set buffer [odb::dbInst_create $block [scan_find_master BUFx2_ASAP7_75t_$::scan_cell_vt] scan_out_buf_$port]
-  lassign [[lindex $chain end] getOrigin] ox oy
-  $buffer setOrigin $ox $oy
-  $buffer setPlacementStatus PLACED
-  [scan_iterm $buffer A] connect $net
-  [scan_iterm $buffer Y] connect $out_net
+  set gate_name scan_out_gate_$port
+  set gate [odb::dbInst_create $block $gate_master $gate_name]
   set box [$out_bterm getBBox]
-  incr wire [expr {abs(([$box xMin] + [$box xMax]) / 2 - $px) + abs(([$box yMin] + [$box yMax]) / 2 - $py)}]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  if {$pins_placed} {
+    set gx [expr {min(max($pin_x - [$gate_master getWidth] / 2, [$core xMin]),
+                      [$core xMax] - [$gate_master getWidth])}]
+    $gate setOrigin $gx [$core yMin]
+  } else {
+    $gate setOrigin {*}[[lindex $chain end] getOrigin]
+  }
+  $gate setPlacementStatus PLACED
+  [scan_iterm $gate A] connect $net
+  [scan_iterm $gate B] connect $mode_net
+  [scan_iterm $gate Y] connect $out_net
+  lappend lines [list gate $gate_name [$gate_master getName] $::scan_mode_port]
+  incr wire [expr {abs($pin_x - $px) + abs($pin_y - $py)}]
 
   set names {}
   foreach key $domains {
@@ -455,6 +462,7 @@ odb::dbInst_destroy $tie
 odb::dbNet_destroy $tie_net
 
 puts "scan_stitch: $total flops in $chain_count chains, $total_lockups lockup latches, [dict size $first_stage] synchronizer first stages kept off chain ends ($moved moved)"
+puts "scan_stitch: [llength $early] early tap flops left out, [llength $dividers] of them divider flops"
 puts [format "scan_stitch: chain wire about %.0f um" [expr {double($total_wire) / $micron}]]
 
 # Chain file for the shift simulation
@@ -475,6 +483,10 @@ foreach record [lsort -integer -index 0 $records] {
   foreach line $lines {
     puts $out "  [join $line { }]"
   }
+}
+foreach name [lsort $early] {
+  set role [expr {$name in $dividers ? "divider" : "divider_reset"}]
+  puts $out "unscanned $name [[[$block findInst $name] getMaster] getName] $role"
 }
 close $out
 puts "scan_stitch: chains written to $path"

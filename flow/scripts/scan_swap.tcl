@@ -1,6 +1,6 @@
 # ============================================================================
 # scan_swap.tcl
-# Replaces every flip-flop by its scan twin
+# Scan twins for every flop off the early tap
 # ============================================================================
 
 source [file join [file dirname [info script]] scan_common.tcl]
@@ -21,11 +21,21 @@ set tie [odb::dbInst_create $block [scan_find_master $tie_master] $::scan_tie_na
 set tie_net [odb::dbNet_create $block $::scan_tie_name]
 [scan_iterm $tie $tie_pin] connect $tie_net
 
+# Early tap
+# The divider and its reset chain stay plain flops off the chains. A chain
+# through them would pair the early tap with balanced leaves, and in test
+# mode the multiplexers bypass everything the divider drives.
+lassign [scan_early_tap_names] dividers early
+set kept [dict create]
+foreach name $early {
+  dict set kept $name 1
+}
+
 # Flops without a twin
 set orphans {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^DFFASRHQN} $master]} {
+  if {[regexp {^DFFASRHQN} $master] && ![dict exists $kept [$inst getName]]} {
     lappend orphans "[$inst getName] ($master)"
   }
 }
@@ -39,7 +49,7 @@ set inverters 0
 foreach inst [$block getInsts] {
   set old_master [[$inst getMaster] getName]
   set twin [scan_twin $old_master]
-  if {$twin eq {}} {
+  if {$twin eq {} || [dict exists $kept [$inst getName]]} {
     continue
   }
   lassign $twin new_master has_q vt
@@ -81,27 +91,14 @@ foreach inst [$block getInsts] {
   dict incr swapped "$old_master -> $new_master"
 }
 
-# Divider flops drive the divided trees, so they take the strongest twin
-array unset ::scan_clock_memo
-set dividers {}
-foreach inst [$block getInsts] {
-  if {![scan_is_scan_flop [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock [[scan_iterm $inst CLK] getNet]
-  if {$clock eq "NULL"} {
-    continue
-  }
-  foreach pair [scan_trace_clock $clock] {
-    if {[string match flop:* [lindex $pair 0]]} {
-      dict set dividers [string range [lindex $pair 0] 5 end] 1
-    }
-  }
-}
-foreach name [dict keys $dividers] {
+# Divider flops drive the divided trees, so they take the strongest plain
+# cell with a QN output
+foreach name $dividers {
   set inst [$block findInst $name]
   set master [[$inst getMaster] getName]
-  regsub {x[0-9]+_} $master x4_ strong
+  if {![regsub {^(DFF[HL]QN)x[0-9]+_} $master {\1x3_} strong]} {
+    error "scan_swap: divider flop $name is a $master, not a DFFHQN or DFFLQN cell"
+  }
   if {$strong ne $master} {
     $inst swapMaster [scan_find_master $strong]
     puts "scan_swap: divider flop $name $master -> $strong"
@@ -128,6 +125,7 @@ foreach pair [lsort [dict keys $swapped]] {
   incr total [dict get $swapped $pair]
 }
 set plain {}
+set stray {}
 set scan 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
@@ -135,9 +133,18 @@ foreach inst [$block getInsts] {
     incr scan
   } elseif {[regexp {^DFF} $master]} {
     lappend plain [$inst getName]
+    if {![dict exists $kept [$inst getName]]} {
+      lappend stray [$inst getName]
+    }
   }
 }
 puts "scan_swap: $total flops swapped, $inverters output inverters added, $scan scan flops in all"
-if {[llength $plain] > 0} {
-  error "scan_swap: [llength $plain] plain flops remain: [lrange $plain 0 9]"
+puts "scan_swap: [llength $plain] plain flops kept on the early tap"
+if {[llength $stray] > 0} {
+  error "scan_swap: [llength $stray] plain flops remain off the early tap: [lrange $stray 0 9]"
+}
+foreach name [dict keys $kept] {
+  if {$name ni $plain} {
+    error "scan_swap: early tap register $name is a [[[$block findInst $name] getMaster] getName], not a plain flop"
+  }
 }

@@ -16,6 +16,7 @@ PERIOD_NS = 10
 PAD = 8
 
 STATIC_HIGH = {"test_mode", "scan_en", "rst_n", "presetn"}
+MODE_PORT = "test_mode"
 
 
 def fail(message):
@@ -29,6 +30,7 @@ def fail(message):
 
 def read_chains(path):
     chains = []
+    unscanned = []
     declared = None
     pattern = re.compile(
         r"chain (\d+) in (\w+)\[(\d+)\] out (\w+)\[(\d+)\] flops (\d+) lockups (\d+) "
@@ -41,10 +43,18 @@ def read_chains(path):
             if line.startswith("chains "):
                 declared = int(line.split()[1])
                 continue
-            if line.startswith("  flop ") or line.startswith("  lockup "):
+            if line.startswith("unscanned "):
+                unscanned.append(line.split()[1])
+                continue
+            if line.startswith(("  flop ", "  lockup ", "  gate ")):
                 if not chains:
                     fail(f"{path}:{number}: element before the first chain")
                 chains[-1]["elements"] += line.startswith("  flop ")
+                if line.startswith("  gate "):
+                    fields = line.split()
+                    if len(fields) != 4 or fields[3] != MODE_PORT:
+                        fail(f"{path}:{number}: scan_out gate not on {MODE_PORT}: {line}")
+                    chains[-1]["gate"] = fields[1]
                 continue
             match = pattern.match(line)
             if not match:
@@ -57,6 +67,7 @@ def read_chains(path):
                 "invert": int(match.group(8)),
                 "domains": match.group(10),
                 "elements": 0,
+                "gate": None,
             })
     if declared is None or declared != len(chains) or not chains:
         fail(f"{path}: declares {declared} chains and lists {len(chains)}")
@@ -66,7 +77,9 @@ def read_chains(path):
                  f"its header says {chain['flops']}")
         if chain["invert"] != chain["flops"] % 2:
             fail(f"{path}: chain {chain['index']} inversion does not match its length")
-    return chains
+        if chain["gate"] is None:
+            fail(f"{path}: chain {chain['index']} lists no scan_out gate")
+    return chains, unscanned
 
 
 def read_ports(netlist, top):
@@ -182,6 +195,10 @@ def write_bench(work, top, ports, scan_in, scan_out, cycles):
     lines.append(f"      {scan_in} = stimulus[cycle];")
     lines.append(f"      #{PERIOD_NS * 3 / 4};")
     lines.append("    end")
+    # Functional mode: the scan_out gates must hold every port low
+    lines.append(f"    {MODE_PORT} = 1'b0;")
+    lines.append(f"    #{PERIOD_NS};")
+    lines.append(f'    $fdisplay(log, "%b", {scan_out});')
     lines.append("    $fclose(log);")
     lines.append("    $finish;")
     lines.append("  end")
@@ -239,10 +256,10 @@ def main():
     platform = os.path.join(flow_home, "platforms", "asap7")
     lef_paths = args.lef or sorted(glob.glob(os.path.join(platform, "lef", "fakeram*.lef")))
 
-    chains = read_chains(args.chains)
+    chains, unscanned = read_chains(args.chains)
     text, ports = read_ports(args.netlist, args.top)
     scan_in, scan_out = chains[0]["in"][0], chains[0]["out"][0]
-    for name in (scan_in, scan_out, "clk_bs"):
+    for name in (scan_in, scan_out, "clk_bs", MODE_PORT):
         if name not in ports:
             fail(f"{args.netlist}: port {name} is missing")
     width = ports[scan_in][1]
@@ -257,15 +274,18 @@ def main():
     open(netlist, "w").write(text)
     models = build_models(args.work, text, platform, lef_paths, args.model)
 
-    # Zeros, ones and a random pattern, then enough cycles to flush the last one
+    # Zeros, ones and a random pattern, then enough cycles to flush the last
+    # one. A last fill leaves every scan_out at 1, so that the functional
+    # sample can only read 0 through the gates.
     longest = max(chain["flops"] for chain in chains)
     segment = longest + PAD
-    cycles = 4 * segment
+    cycles = 5 * segment
     generator = random.Random(args.seed)
     streams = {}
     for chain in chains:
         streams[chain["in"][1]] = ("0" * segment + "1" * segment +
-                                   "".join(generator.choice("01") for _ in range(2 * segment)))
+                                   "".join(generator.choice("01") for _ in range(2 * segment)) +
+                                   str(1 ^ chain["invert"]) * segment)
     with open(os.path.join(args.work, "stimulus.txt"), "w") as handle:
         for cycle in range(cycles):
             handle.write("".join(streams[bit][cycle] if bit in streams else "0"
@@ -293,8 +313,9 @@ def main():
     if not os.path.isfile(response_path):
         fail("the simulation wrote no response")
     response = [line.strip() for line in open(response_path) if line.strip()]
-    if len(response) != cycles or any(len(row) != width for row in response):
-        fail(f"response has {len(response)} rows, expected {cycles} of {width} bits")
+    if len(response) != cycles + 1 or any(len(row) != width for row in response):
+        fail(f"response has {len(response)} rows, expected {cycles + 1} of {width} bits")
+    functional = response.pop()
 
     failures = 0
     for chain in sorted(chains, key=lambda item: item["index"]):
@@ -304,9 +325,15 @@ def main():
               f"invert {chain['invert']}  {chain['domains']:<24s} {state}"
               + ("" if verdict is None else f"  {verdict}"))
         failures += verdict is not None
+    held = functional == "0" * width
+    print(f"{MODE_PORT} 0: scan_out {functional}, " + ("held low" if held else "FAIL, not held low"))
+    print(f"{len(unscanned)} flops listed off the chains")
     if failures:
         fail(f"{failures} of {len(chains)} chains do not shift")
-    print(f"PASS: {len(chains)} chains shift zeros, ones and a random pattern")
+    if not held:
+        fail(f"scan_out is not held low with {MODE_PORT} at 0")
+    print(f"PASS: {len(chains)} chains shift zeros, ones and a random pattern, "
+          f"and scan_out is low in functional mode")
 
 
 if __name__ == "__main__":
