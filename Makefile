@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/uaru_dbf.toml
 
 .PHONY: all model cases lint bench reset4 early check-floorplan scan-shift vt-share ci signoff clean \
-        layout eco eco-fixup final-checks bad-inputs check-final reset4-netlist vt-share-final clock-table-ss clock-table-ff bump-sources
+        layout eco signoff-record final-checks bad-inputs check-final reset4-netlist vt-share-final clock-table-ss clock-table-ff bump-sources mesh-sources ir-block
 
 all: place
 
@@ -89,19 +89,17 @@ $(FLOW_WORK)/results/asap7/uaru_dbf/eco_func/6_final.odb: $(FLOW_RESULTS)/6_fina
 
 $(LAYOUT_RESULTS)/6_final.odb: $(FLOW_WORK)/results/asap7/uaru_dbf/eco_func/6_final.odb
 	$(MAKE) eco ECO_FROM=eco_func ECO_VARIANT=$(LAYOUT_VARIANT) ECO_MODE=shift
-	$(MAKE) eco-fixup
-
-# Names and listed threshold-voltage swaps on the finished layout, then its
-# final report and GDS again
-eco-fixup:
-	FIXUP_DB=$(LAYOUT_RESULTS)/6_1_fill.odb FIXUP_SWAPS=flow/eco_swaps.txt \
-	  openroad -exit -no_init flow/scripts/eco_fixup.tcl
-	$(ORFS_BUILT) FLOW_VARIANT=$(LAYOUT_VARIANT) do-6_report do-gds
 
 layout: $(LAYOUT_RESULTS)/6_final.odb
 
-# The full sign-off run on the finished layout, with its figures recorded
+# Sign-off of the finished layout, checked against the recorded figures in
+# runs/signoff.csv, then the own checks
 signoff: layout
+	$(SIGNOFF) run $(CONFIG)
+	$(MAKE) final-checks
+
+# The recorded figures, renewed after a change that moves them
+signoff-record: layout
 	$(SIGNOFF) run $(CONFIG) --record
 
 # ----------------------------------------------------------------------------
@@ -127,13 +125,18 @@ check-final: layout
 	$(PYTHON) flow/check_floorplan.py $(FINAL).odb flow/config.mk \
 	  --stage final --chains $(LAYOUT_RESULTS)/scan_chains.txt
 
-# Clock table at one corner on the extracted parasitics of the final layout
+# Clock table at one corner on the extracted parasitics of the final layout.
+# CLOCK_TABLE_MODE=flow reads the divided clocks as the flow defines them.
+CLOCK_TABLE_MODE ?= func
+
 clock-table-ss clock-table-ff: clock-table-%: layout
 	mkdir -p build/clock_table
-	CLOCK_TABLE_DB=$(FINAL).odb CLOCK_TABLE_SDC=flow/constraints/uaru_dbf_func.sdc \
+	UARU_FLOW=$(CURDIR)/flow CLOCK_TABLE_DB=$(FINAL).odb \
+	CLOCK_TABLE_SDC=flow/constraints/uaru_dbf_$(CLOCK_TABLE_MODE).sdc \
 	CLOCK_TABLE_CORNER=$(shell echo $* | tr a-z A-Z) CLOCK_TABLE_SPEF=$(FINAL).spef \
 	CLOCK_TABLE_LIBS="$(call corner_libs,$(shell echo $* | tr a-z A-Z))" \
-	  openroad -exit -no_init -threads 2 checks/clock_table.tcl 2>&1 | tee build/clock_table/$*.txt; \
+	  openroad -exit -no_init -threads 2 checks/clock_table.tcl 2>&1 \
+	  | tee build/clock_table/$*_$(CLOCK_TABLE_MODE).txt; \
 	  exit $${PIPESTATUS[0]}
 
 # Each own check fails on its deliberate bad input
@@ -159,6 +162,7 @@ ECO_FROM    ?= base
 ECO_VARIANT ?= eco
 ECO_MODE    ?= func
 ECO_SCRIPT  ?= $(CURDIR)/flow/scripts/eco.tcl
+ECO_SDC      = $(if $(filter func,$(ECO_MODE)),flow,$(ECO_MODE))
 ECO_SOURCE   = $(FLOW_WORK)/results/asap7/uaru_dbf/$(ECO_FROM)
 ECO_RESULTS  = $(FLOW_WORK)/results/asap7/uaru_dbf/$(ECO_VARIANT)
 
@@ -169,7 +173,7 @@ eco:
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(ECO_SOURCE)/scan_chains.txt $(ECO_SOURCE)/1_2_yosys.v $(ECO_RESULTS)/
-	printf 'set ::clock_tree_built 1\nsource $(CURDIR)/flow/constraints/uaru_dbf_$(ECO_MODE).sdc\n' \
+	printf 'set ::clock_tree_built 1\nsource $(CURDIR)/flow/constraints/uaru_dbf_$(ECO_SDC).sdc\n' \
 	  > $(ECO_RESULTS)/6_eco_mode.sdc
 	$(ORFS_BUILT) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) \
 	  UARU_ECO_SPEF=$(ECO_SOURCE)/6_final.spef UARU_ECO_MODE_SDC=$(CURDIR)/flow/constraints/uaru_dbf_$(ECO_MODE).sdc \
@@ -188,6 +192,15 @@ runs/route.png: $(FINAL).odb
 bump-sources:
 	BUMP_DB=$(FLOW_RESULTS)/2_floorplan.odb BUMP_OUT=signoff/uaru_dbf.power.toml \
 	  openroad -exit -no_init flow/scripts/bump_sources.tcl
+
+# Feed points of the block-only IR run along every M9 strap (generated,
+# committed), and that run on the finished layout
+mesh-sources:
+	BUMP_MODE=mesh BUMP_DB=$(FLOW_RESULTS)/2_floorplan.odb BUMP_OUT=signoff/uaru_dbf.power_mesh.toml \
+	  openroad -exit -no_init flow/scripts/bump_sources.tcl
+
+ir-block: layout
+	$(SIGNOFF) run signoff/uaru_dbf_mesh.toml --only power,ir --out build/signoff/ir_mesh
 
 clean:
 	rm -rf build/flow build/signoff

@@ -53,6 +53,10 @@ if {[info exists ::env(DONT_USE_CELLS)] && $::env(DONT_USE_CELLS) ne ""} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
 
+# Slew is repaired with a margin on the extracted parasitics. Run C4 passed
+# the flow's repair and still read 333.8 ps against 320 ps at sign-off, at
+# the far end of the wire to scan_out[14].
+set ::env(SLEW_MARGIN) 10
 set ::env(UARU_MODE_SDC) $::env(UARU_ECO_MODE_SDC)
 source $::env(UARU_FLOW)/scripts/scan_repairs.tcl
 
