@@ -96,3 +96,8 @@ min = 1.0
 [[goal]]
 figure = "bench_switch_latency_cycles"    # clk_bs cycles from sync strobe to first new product
 max = 6
+
+# Outline, fixed at RTL freeze: 254.016 x 170.640 um, from 53% utilization at 1.5:1
+[[goal]]
+figure = "die_area_um2"
+max = 43346
