@@ -95,11 +95,13 @@ layout: $(LAYOUT_RESULTS)/6_final.odb
 # Sign-off of the finished layout, checked against the recorded figures in
 # runs/signoff.csv, then the own checks
 signoff: layout
+	$(MAKE) views
 	$(SIGNOFF) run $(CONFIG)
 	$(MAKE) final-checks
 
 # The recorded figures, renewed after a change that moves them
 signoff-record: layout
+	$(MAKE) views
 	$(SIGNOFF) run $(CONFIG) --record
 
 # ----------------------------------------------------------------------------
@@ -110,7 +112,8 @@ NLDM  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_LIBS = $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeram_256x64.lib
 corner_libs = $(foreach vt,LVT RVT SLVT,$(sort $(filter-out %FAKE.lib %_250407.lib.gz,$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)))) $(MACRO_LIBS)
 
-final-checks: scan-shift reset4-netlist vt-share-final clock-table-ss clock-table-ff check-final
+final-checks: scan-shift reset4-netlist vt-share-final clock-table-ss clock-table-ff check-final \
+              abstract-check
 
 scan-shift: layout
 	$(PYTHON) tests/scan/scan_shift.py $(FINAL).v $(LAYOUT_RESULTS)/scan_chains.txt
@@ -148,12 +151,19 @@ bad-inputs: layout
 	$(PYTHON) tests/scan/break_chain.py $(FINAL).v build/bad/broken_chain.v
 	! $(PYTHON) tests/scan/scan_shift.py build/bad/broken_chain.v $(LAYOUT_RESULTS)/scan_chains.txt \
 	  --work build/bad/scan
+	$(PYTHON) tests/scan/break_chain.py $(FINAL).v build/bad/ungated.v --gate
+	! $(PYTHON) tests/scan/scan_shift.py build/bad/ungated.v $(LAYOUT_RESULTS)/scan_chains.txt \
+	  --work build/bad/scan_ungated
 	BRANCH_DB=$(FINAL).odb BRANCH_OUT=build/bad/long_branch.odb BRANCH_NET=clk_d4_tree \
 	BRANCH_STAGES=12 openroad -exit -no_init tests/cases/bad_clock_table/long_branch.tcl
 	! env CLOCK_TABLE_DB=build/bad/long_branch.odb CLOCK_TABLE_SDC=flow/constraints/uaru_dbf_func.sdc \
 	  CLOCK_TABLE_CORNER=FF CLOCK_TABLE_RC=tests/cases/bad_clock_table/clock_rc.tcl \
 	  CLOCK_TABLE_LIBS="$(call corner_libs,FF)" \
 	  openroad -exit -no_init -threads 2 checks/clock_table.tcl
+	$(MAKE) abstract-bad views-sdc-bad
+
+# Hand-off views and the check of their abstract
+include flow/views.mk
 
 # Timing ECO on a routed layout variant (ECO_FROM) in one mode (ECO_MODE),
 # written as a layout variant of its own (ECO_VARIANT), then the stock final

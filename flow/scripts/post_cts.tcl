@@ -26,7 +26,7 @@ source $::env(UARU_SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # ============================================================================
-# Scan enable tree, port buffers and chain-end lockups
+# Scan enable and test mode trees, port buffers
 # ============================================================================
 
 # Case values are read from the functional SDC itself
