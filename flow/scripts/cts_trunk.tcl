@@ -116,40 +116,53 @@ while {[llength $pending]} {
 # A divider flop with only an inverted output (QN) drives its multiplexer
 # through an inverter. It becomes DFFHQx4, whose true output drives the
 # multiplexer directly, which takes the inverter off the divided clocks'
-# path. The sign-off constraints then define clk_d2 and clk_d4 at a true
-# output, with no inversion between the register and the leaves.
+# path. The inverter is turned round to serve the divider's own next-state
+# logic, which reads QN. The sign-off constraints then define clk_d2 and
+# clk_d4 at a true output, with no inversion between register and leaves.
 foreach name [dict keys $divider] {
   set inst [[ord::get_db_block] findInst $name]
   if {![string match DFFHQNx* [[$inst getMaster] getName]]} {
     continue
   }
   set qn_net [[$inst findITerm QN] getNet]
-  set loads {}
+  set inverter ""
+  set others {}
   foreach iterm [$qn_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {$inverter eq "" && [string match INVx* [[[$iterm getInst] getMaster] getName]]} {
+      set inverter [$iterm getInst]
+    } else {
+      lappend others $iterm
     }
   }
-  set inverter [[lindex $loads 0] getInst]
-  if {[llength $loads] != 1 || ![string match INVx* [[$inverter getMaster] getName]]} {
-    ::cts_fail "divider flop $name does not drive a single inverter"
+  if {$inverter eq ""} {
+    ::cts_fail "divider flop $name drives no inverter"
   }
   set q_net [[$inverter findITerm Y] getNet]
   set clock [[$inst findITerm CLK] getNet]
   set data  [[$inst findITerm D] getNet]
   lassign [$inst getLocation] x y
-  odb::dbInst_destroy $inverter
   odb::dbInst_destroy $inst
-  odb::dbNet_destroy $qn_net
   set flop [odb::dbInst_create $block [::cts_master DFFHQx4_ASAP7_75t_SL] $name]
   $flop setLocation $x $y
   $flop setPlacementStatus PLACED
   [$flop findITerm CLK] connect $clock
   [$flop findITerm D] connect $data
   [$flop findITerm Q] connect $q_net
+  if {[llength $others]} {
+    [$inverter findITerm A] disconnect
+    [$inverter findITerm Y] disconnect
+    [$inverter findITerm A] connect $q_net
+    [$inverter findITerm Y] connect $qn_net
+  } else {
+    odb::dbInst_destroy $inverter
+    odb::dbNet_destroy $qn_net
+  }
   dict set divider $name [sta::find_instance $name]
   dict set early $name [sta::find_instance $name]
-  puts "Divider flop $name: DFFHQx4 with a true output, inverter removed"
+  puts "Divider flop $name: DFFHQx4 with a true output, [llength $others] QN loads behind the inverter"
 }
 
 # The divider flops share one gated clock net
