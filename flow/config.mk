@@ -139,7 +139,7 @@ export MIN_CLK_ROUTING_LAYER  = M5
 # latest divided tree by at most the lead, and the divided trees stay within
 # the window of each other. Delay cells are BUFx2, RVT for the bulk and
 # SLVT for the rest.
-export UARU_BS_LEAD             = 60
+export UARU_BS_LEAD             = 75
 export UARU_DIVIDED_WINDOW      = 20
 export UARU_CTS_DELAY_CELL      = BUFx2_ASAP7_75t_R
 export UARU_CTS_FINE_DELAY_CELL = BUFx2_ASAP7_75t_SL

@@ -192,7 +192,9 @@ for {set round 1} {$round <= 3} {incr round} {
 # The earlier divided trees are raised to within UARU_DIVIDED_WINDOW of the
 # latest one, by mean leaf latency at the slow corner. The clk_bs trees are
 # raised only where they trail the later divided tree by more than
-# UARU_BS_LEAD, since each picosecond there adds to the clk_bs cap. Coarse
+# UARU_BS_LEAD, since each picosecond there adds to the clk_bs cap. Trial
+# X5 raised clk_bs by 17 ps at a lead of 60 ps, which left a projected 7 ps
+# under the cap at the routed layout. Coarse
 # cells take up the bulk and fine cells the rest, each cell's delay learned
 # from the round before.
 proc ::cts_measure {trees corner} {
