@@ -89,36 +89,6 @@ dict for {tree name} $trees {
 # which lifts their mean towards the divided trees without raising their
 # latest sink. The divided trees are left as built, since their latest sinks
 # bind their cap.
-proc ::cts_leaf_nets_below {root} {
-  set leaves {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      if {[get_property [::cts_sta_pin $iterm] is_register_clock]} {
-        incr registers
-        continue
-      }
-      set cell [get_lib_cells -of_objects [::cts_sta_inst [$iterm getInst]]]
-      if {[$cell is_buffer] || [$cell is_inverter]} {
-        set output [[$iterm getInst] getFirstOutput]
-        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-          lappend pending [$output getNet]
-        }
-      }
-    }
-    if {$registers} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
 proc ::cts_leaf_latency {net corner} {
   set worst ""
   foreach iterm [$net getITerms] {
@@ -142,7 +112,7 @@ proc ::cts_leaf_table {roots corner} {
   sta::worst_slack_cmd max
   set table {}
   foreach root $roots {
-    foreach net [::cts_leaf_nets_below [[ord::get_db_block] findNet $root]] {
+    foreach net [::cts_leaf_nets [[ord::get_db_block] findNet $root]] {
       set time [::cts_leaf_latency $net $corner]
       if {$time ne ""} {
         dict set table [$net getName] $time

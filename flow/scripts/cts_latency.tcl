@@ -42,20 +42,31 @@ proc ::cts_pin_latency {pin corner} {
   return $worst
 }
 
-# Register clock pins below a tree net, through its buffers
-proc ::cts_tree_sinks {root} {
-  set sinks {}
+# Timer objects of database objects. odb names carry the netlist's
+# escapes, as the timer expects them.
+proc ::cts_sta_inst {inst} {
+  return [sta::find_instance [$inst getName]]
+}
+
+proc ::cts_sta_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Nets below a tree net, through its buffers, that drive register clock
+# pins. The tree builder's dummy loads drive nothing.
+proc ::cts_leaf_nets {root} {
+  set leaves {}
   set pending [list $root]
   while {[llength $pending]} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
+    set registers 0
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set pin [::cts_sta_pin $iterm]
-      if {[get_property $pin is_register_clock]} {
-        lappend sinks $pin
+      if {[get_property [::cts_sta_pin $iterm] is_register_clock]} {
+        incr registers
         continue
       }
       set cell [get_lib_cells -of_objects [::cts_sta_inst [$iterm getInst]]]
@@ -63,6 +74,25 @@ proc ::cts_tree_sinks {root} {
         set output [[$iterm getInst] getFirstOutput]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend pending [$output getNet]
+        }
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Register clock pins below a tree net
+proc ::cts_tree_sinks {root} {
+  set sinks {}
+  foreach net [::cts_leaf_nets $root] {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [::cts_sta_pin $iterm]
+        if {[get_property $pin is_register_clock]} {
+          lappend sinks $pin
         }
       }
     }

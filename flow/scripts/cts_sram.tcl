@@ -10,36 +10,6 @@
 
 set block [ord::get_db_block]
 
-proc ::cts_leaf_nets {root} {
-  set leaves {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set cell [get_lib_cells -of_objects [::cts_sta_inst $inst]]
-      if {[get_property [::cts_sta_pin $iterm] is_register_clock]} {
-        incr registers
-      } elseif {[$cell is_buffer] || [$cell is_inverter]} {
-        # The tree builder's dummy loads drive nothing
-        set output [[$inst getFirstOutput] getNet]
-        if {$output ne "NULL"} {
-          lappend pending $output
-        }
-      }
-    }
-    if {$registers} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
 foreach entry $::cts_sram_pins {
   lassign $entry inst_name pin_name net_name
   set iterm [[$block findInst $inst_name] findITerm $pin_name]

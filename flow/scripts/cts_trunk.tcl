@@ -3,6 +3,9 @@
 # clk_bs trunk, early divider tap and tree nets
 # ============================================================================
 
+source $::env(UARU_FLOW)/scripts/cts_latency.tcl
+source $::env(UARU_FLOW)/scripts/scan_common.tcl
+
 set block [ord::get_db_block]
 
 # Clock wires are routed on M5 and above
@@ -18,15 +21,6 @@ proc ::cts_master {name} {
     ::cts_fail "no cell $name"
   }
   return $master
-}
-
-# odb names carry the netlist's escapes, as the timer expects them
-proc ::cts_sta_inst {inst} {
-  return [sta::find_instance [$inst getName]]
-}
-
-proc ::cts_sta_pin {iterm} {
-  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
 proc ::cts_pin_xy {iterm} {
@@ -80,38 +74,9 @@ puts "SRAM clock pins taken off the tree: [llength $::cts_sram_pins]"
 
 # The divider flops drive the sources of clk_d2 and clk_d4. Every register
 # in the fan-in of their data pins (the divider's own reset chain) joins
-# them on the early tap, and so does the clock gate in front of them.
-set divider {}
-foreach name {clk_d2 clk_d4} {
-  set source [lindex [[sta::find_clock $name] sources] 0]
-  foreach start [get_fanin -to $source -startpoints_only -flat] {
-    if {![sta::Pin_is_top_level_port $start]} {
-      dict set divider [get_full_name [$start instance]] [$start instance]
-    }
-  }
-}
-if {[dict size $divider] != 2} {
-  ::cts_fail "expected two divider flops behind clk_d2 and clk_d4, found [dict keys $divider]"
-}
-
-set early $divider
-set pending [dict values $divider]
-while {[llength $pending]} {
-  set inst [lindex $pending 0]
-  set pending [lrange $pending 1 end]
-  set data [get_pins -of_objects $inst -filter "direction == input"]
-  set data [lsearch -all -inline -not -regexp [lmap pin $data {get_full_name $pin}] {/(CLK|SE|SI)$}]
-  foreach start [get_fanin -to [get_pins $data] -startpoints_only -flat] {
-    if {[sta::Pin_is_top_level_port $start]} {
-      continue
-    }
-    set name [get_full_name [$start instance]]
-    if {![dict exists $early $name]} {
-      dict set early $name [$start instance]
-      lappend pending [$start instance]
-    }
-  }
-}
+# them on the early tap, and so does the clock gate in front of them. The
+# scan scripts leave the same registers off the chains.
+lassign [scan_early_tap] divider early
 
 # A divider flop with only an inverted output (QN) drives its multiplexer
 # through an inverter. It becomes DFFHQx4, whose true output drives the
