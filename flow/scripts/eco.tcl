@@ -8,8 +8,8 @@
 # tree (6_eco_mode.sdc sources it), and timing comes from the routed
 # design's extracted parasitics (UARU_ECO_SPEF), read into both corners.
 # Setup and hold are repaired with the flow's margins, the new and changed
-# cells are legalized with every other cell locked, the nets on them lose
-# their wires and are routed again, and the result is written as
+# cells are legalized with every other cell locked, every wire is routed
+# again from its guide, and the result is written as
 # 6_1_fill.odb, from which the stock final report and GDS steps go on. The
 # functional SDC of the routed design (6_eco_in.sdc) goes on with it.
 
@@ -83,10 +83,9 @@ foreach inst [$block getInsts] {
 check_placement -verbose
 
 # ============================================================================
-# Wires of the changed nets
+# Changed cells and wires
 # ============================================================================
 
-set changed_insts {}
 set added 0
 set moved 0
 foreach inst [$block getInsts] {
@@ -100,68 +99,26 @@ foreach inst [$block getInsts] {
   } else {
     incr added
   }
-  lappend changed_insts $inst
 }
 set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
 
-# The nets on the changed cells lose their wires, and so do the nets on
-# their neighbours: a new cell beside an unchanged one can take the access
-# point of a pin whose old wire stays, and the router then stops with
-# DRT-1231 (seen in the first ECO on run C3).
-set margin [ord::microns_to_dbu 0.5]
-set bin    [ord::microns_to_dbu 5.0]
-set bins {}
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  for {set bx [expr {[$box xMin] / $bin}]} {$bx <= [$box xMax] / $bin} {incr bx} {
-    for {set by [expr {[$box yMin] / $bin}]} {$by <= [$box yMax] / $bin} {incr by} {
-      dict lappend bins "$bx,$by" $inst
-    }
-  }
-}
-set touched {}
-foreach inst $changed_insts {
-  dict set touched [$inst getName] $inst
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $margin}]
-  set x1 [expr {[$box xMax] + $margin}]
-  set y0 [expr {[$box yMin] - $margin}]
-  set y1 [expr {[$box yMax] + $margin}]
-  for {set bx [expr {$x0 / $bin}]} {$bx <= $x1 / $bin} {incr bx} {
-    for {set by [expr {$y0 / $bin}]} {$by <= $y1 / $bin} {incr by} {
-      if {![dict exists $bins "$bx,$by"]} {
-        continue
-      }
-      foreach other [dict get $bins "$bx,$by"] {
-        set obox [$other getBBox]
-        if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
-          dict set touched [$other getName] $other
-        }
-      }
-    }
-  }
-}
-set changed {}
-dict for {name inst} $touched {
-  if {[[$inst getMaster] isBlock]} {
+# Every signal and clock wire is routed again from its guide. Rerouting only
+# the nets of the changed cells and their neighbours stopped with DRT-1231
+# in run C3's first ECO and again in run C5's, each time on a pin of a net
+# that was routed again (C5: the SE pin of u_wt2.read_row[242]).
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set changed [$net getName] $net
-    }
-  }
-}
-puts "ECO cells: $added added, $moved moved or resized, $removed removed (fillers\
-      included); [dict size $touched] cells with their neighbours,\
-      [dict size $changed] nets to route again"
-dict for {name net} $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
+puts "ECO cells: $added added, $moved moved or resized, $removed removed (fillers\
+      included); $rerouted nets to route again"
 global_connect
 
 # ============================================================================
