@@ -9,7 +9,7 @@ SIGNOFF ?= signoff
 CONFIG  := signoff/uaru_dbf.toml
 
 .PHONY: all model cases lint bench reset4 early check-floorplan scan-shift vt-share ci signoff clean \
-        layout eco signoff-record final-checks bad-inputs check-final reset4-netlist vt-share-final clock-table-ss clock-table-ff bump-sources mesh-sources ir-block
+        layout eco rename-clashes signoff-record final-checks bad-inputs check-final reset4-netlist vt-share-final clock-table-ss clock-table-ff bump-sources mesh-sources ir-block
 
 all: place
 
@@ -91,6 +91,13 @@ $(LAYOUT_RESULTS)/6_final.odb: $(FLOW_WORK)/results/asap7/uaru_dbf/eco_func/6_fi
 	$(MAKE) eco ECO_FROM=eco_func ECO_VARIANT=$(LAYOUT_VARIANT) ECO_MODE=shift
 
 layout: $(LAYOUT_RESULTS)/6_final.odb
+
+# Cells named like a net, renamed on a finished layout made before the clock
+# scripts named their delay cells apart (run C5), then its final report and
+# GDS again
+rename-clashes:
+	CLASH_DB=$(LAYOUT_RESULTS)/6_1_fill.odb openroad -exit -no_init flow/scripts/rename_clashes.tcl
+	$(ORFS_BUILT) FLOW_VARIANT=$(LAYOUT_VARIANT) do-6_report do-gds
 
 # Sign-off of the finished layout, checked against the recorded figures in
 # runs/signoff.csv, then the own checks

@@ -106,10 +106,11 @@ $(eval $(call views_corner,FF,ff))
 # Plain SDC of each mode
 # ----------------------------------------------------------------------------
 
-# Written with every corner loaded, then read in a session without the
-# sign-off installation, where it must give the mode SDC's clocks and worst
-# slacks at SS. The slacks may differ by the offset between the reference
-# registers picked at all corners and at SS alone, under 1 ps.
+# Written with SS loaded, the corner of the specification's port budgets,
+# then read in a session without the sign-off installation, where it must
+# give the mode SDC's clocks and worst slacks at SS. Written with every
+# corner loaded, its reference registers were picked at all corners and
+# missed the SS slack of scan_clk by 1.3 ps on run C5.
 VIEWS_SDC_RUN = VIEWS_DB=$(FINAL).odb VIEWS_SPEF=$(VIEWS_SPEF_SS) VIEWS_LIBS="$(call corner_libs,SS)" \
                 VIEWS_SLACK_TOLERANCE=1.0
 
@@ -118,7 +119,7 @@ $(VIEWS)/uaru_dbf_%.sdc: flow/constraints/uaru_dbf_%.sdc $(FINAL).odb $(VIEWS_SP
                          $(VIEWS_SCRIPTS)/sdc_summary.tcl
 	mkdir -p $(@D)/check
 	VIEWS_DB=$(FINAL).odb VIEWS_SDC=$< VIEWS_SDC_OUT=$@.new VIEWS_RAW_SDC=$(VIEWS)/raw/uaru_dbf_$*.sdc \
-	VIEWS_CORNERS="$(VIEWS_CORNERS)" VIEWS_SPEF_SS=$(VIEWS_SPEF_SS) VIEWS_SPEF_TT=$(VIEWS_SPEF_TT) \
+	VIEWS_CORNERS=SS VIEWS_SPEF_SS=$(VIEWS_SPEF_SS) VIEWS_SPEF_TT=$(VIEWS_SPEF_TT) \
 	VIEWS_SPEF_FF=$(VIEWS_SPEF_FF) VIEWS_LIBS_SS="$(call corner_libs,SS)" \
 	VIEWS_LIBS_TT="$(call corner_libs,TT)" VIEWS_LIBS_FF="$(call corner_libs,FF)" \
 	  openroad -exit -no_init -threads $(VIEWS_THREADS) $(VIEWS_SCRIPTS)/plain_sdc.tcl \

@@ -26,13 +26,13 @@ proc ::cts_insert_delay {head count cell} {
     set feed [$input getNet]
     set name [$head getName]_delay
     set index 0
-    while {[[ord::get_db_block] findInst ${name}_$index] ne "NULL"} {
+    while {[[ord::get_db_block] findNet ${name}_$index] ne "NULL"} {
       incr index
     }
     set delayed [::cts_net ${name}_$index]
     $input disconnect
     $input connect $delayed
-    ::cts_buffer $cell ${name}_$index $x $y $feed $delayed
+    ::cts_buffer $cell ${name}_${index}_buf $x $y $feed $delayed
   }
 }
 

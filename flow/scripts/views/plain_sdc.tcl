@@ -4,9 +4,9 @@
 # ============================================================================
 
 # The mode SDC places its port budgets with at_mean_arrival from the sign-off
-# installation. Here it is read with every corner loaded, so that the helper
-# picks the reference register nearest the mean at all corners, and written
-# back with each budget resolved to its register.
+# installation. Here it is read with the corners given (SS from views.mk),
+# so that the helper picks the reference register nearest the mean there,
+# and written back with each budget resolved to its register.
 
 set target $::env(VIEWS_SDC_OUT)
 set raw    $::env(VIEWS_RAW_SDC)
