@@ -128,12 +128,6 @@ from   = ["u_bs_regs.err_flags", "u_capctl.armed", "u_capctl.done", "u_capctl.ru
 reason = "sticky code-error flags, capture state bits and handshake toggles are single bits through two-stage synchronizers"
 
 [[crossing]]
-scheme = "other"
-from   = ["u_apb.stage"]
-to     = ["scan_out"]
-reason = "a scan chain ends on a pclk staging register, and scan_out carries no data in functional mode"
-
-[[crossing]]
 scheme = "qualified"
 from   = ["u_apb.command", "u_apb.pending_next", "u_apb.table_addr", "u_apb.stage", "u_apb.cap_addr"]
 reason = "APB request data is held in pclk from the request toggle until the acknowledge, and the far side uses it only on a synchronized request"

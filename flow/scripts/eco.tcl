@@ -60,6 +60,29 @@ set ::env(SLEW_MARGIN) 10
 set ::env(UARU_MODE_SDC) $::env(UARU_ECO_MODE_SDC)
 source $::env(UARU_FLOW)/scripts/scan_repairs.tcl
 
+# Clock leaves whose sinks see more than 60 ps of slew at the slow corner
+# take the next larger buffer. Sign-off allows 60 ps at TT, about 12% less
+# than SS, and three leaves of run C5's falling-edge clk_bs tree, each
+# driving 30 write-data registers along a table's channel, read 73 ps there.
+set clock_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+sta::worst_slack_cmd max
+set slow_leaves {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 60.0} {
+    set driver [lindex [sta::net_driver_pins [get_nets -of_objects $pin]] 0]
+    dict set slow_leaves [get_full_name [$driver instance]] [sta::sta_to_db_inst [$driver instance]]
+  }
+}
+dict for {name inst} $slow_leaves {
+  set size [lsearch -exact $clock_sizes [[$inst getMaster] getName]]
+  if {$size < 0 || $size == [llength $clock_sizes] - 1} {
+    puts "ECO clock leaf $name: [[$inst getMaster] getName] left as it is"
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$size + 1}]]]
+  puts "ECO clock leaf $name: [lindex $clock_sizes [expr {$size + 1}]]"
+}
+
 repair_timing_helper -hold
 repair_timing_helper -setup
 

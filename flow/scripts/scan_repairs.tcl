@@ -72,5 +72,32 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-global_connect
+# Every output port is driven by a buffer. The chain-end gates of the
+# scan stitch drive scan_out directly, which sign-off's port rule refuses
+# (run C5), so each gets a buffer beside it, named after the gate.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    continue
+  }
+  set gate [$driver getInst]
+  if {[[get_lib_cells -of_objects [::scan_sta_inst $gate]] is_buffer]} {
+    continue
+  }
+  set inner [odb::dbNet_create $block [$gate getName]_y]
+  $driver disconnect
+  $driver connect $inner
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] \
+                [$gate getName]_buf]
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $inner
+  [$buffer findITerm Y] connect $net
+  puts "Scan repair: buffer at port [$bterm getName] after [$gate getName]"
+}
 
+global_connect
