@@ -178,3 +178,111 @@ specification and the test or run that covers it. Bench runs are named as in
        next strobe, with sample 0 the first output of the strobe's frame, and
        the reference model includes the rule (specification, section 5.3).
      - Bench runs capture and workload (pass).
+
+2 Clocking review
+=================
+
+The revised clocking of the specification, section 6 (divided clocks
+defined at their divider registers, falling-edge trees, leaf balance and
+the per-sink latency budget), was reviewed independently of its design,
+with only the requirements and that section as input. The findings
+are reasoning on the two documents, each with a concrete failing case. The
+table gives each finding, whether it holds, the fix, and the run or test
+that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 29 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The budget allowed a clk_bs mean of 310 to 330 ps with a 25 ps
+       spread, so a clk_bs sink could reach 355 ps, and a clk_d2 capture
+       at 385 ps against a clk_bs launch at 310 ps made 75 to 85 ps.
+     - high, holds
+     - The budget is set per sink: clk_bs sinks between 320 and 335 ps
+       (spread 15), divided sinks at most 395 ps, and the latest divided
+       sink less the earliest clk_bs sink at most 65 ps (specification,
+       section 6.3).
+     - Clock table at SS on run C5: clk_bs latest sink 340.8 ps (cap met, the budget's 335 ps missed by 5.8 ps), crossing pairs at most 42.9 ps (passes).
+   * - K2
+     - The 15 ps margin is smaller than the 36 ps that runs C3 and C4
+       differed by, and trial X3 projected its routed figures from C4's
+       shift.
+     - risk, holds
+     - The routed layout of run C5 is judged with the clock table itself,
+       at SS and FF.
+     - Clock table at SS and FF on run C5's finished layout (passes). A second routed build of the same tree has not been run.
+   * - K3
+     - Defined with a plain divide-by at a QN output that an inverter
+       follows, clk_d2 rises at the leaves 833 ps after clk_bs's edge 0,
+       so the clk_d2 to clk_d4 pairs are timed one clk_d2 period off and
+       hold is hidden.
+     - high, holds
+     - The clock is defined inverted at a QN output, and clk_d4_out takes
+       the same sense. Since OpenSTA still took the clk_d2 to clk_d4 setup
+       relation a period long with the inverted definition (2,779.5 ps of
+       slack against 1,112.9 ps with the flow's definition, run C4), the
+       divider flops become DFFHQx4, whose true output drives the
+       multiplexer, and the definition carries no inversion (commit
+       42a11d7). Before the fix, beam_out setup read -492.4 ps.
+     - Sign-off slack on run C5 in both modes at SS, TT and FF (passes), and the clock table under both definitions on C5, identical at SS and FF.
+   * - K4
+     - The divider's and the phase counter's reset synchronizers may
+       release one cycle apart, which the lock assertion cannot see in
+       RTL simulation.
+     - high, does not hold
+     - Already covered by the reset sequence: both counters are held with
+       the common enable low until four edges after both synchronizers can
+       have released (specification, section 8.1, step 4). The phase
+       counter takes no reset from the early tap.
+     - Bench runs rst_core and phase, four-state reset with the forced
+       power-up state (``make reset4``, passes), clock table: pairs within
+       the early tap only among themselves (3 pairs, 0.0 ps on run C5).
+   * - K5
+     - Delay cells and wires scale differently from SS to FF, so leaves
+       balanced at SS can drift apart at FF.
+     - risk, holds
+     - The FF table is judged on its own (specification, section 6.3).
+     - Clock table at FF on run C5: latest sinks 231.7, 237.3 and 254.9 ps, pairs at most 38.7 ps (passes).
+   * - K6
+     - With the falling-edge trees split at the root, only the trunk is
+       common between the write-data registers and the SRAM clock, so 5%
+       OCV costs about 30 ps on those half-cycle paths, and the hold rule
+       of section 6.3 leaves out OCV.
+     - risk, holds
+     - No change. Sign-off times every path with 5% OCV in both modes.
+     - Sign-off slack on run C5: setup +21.3 ps at SS, hold +4.2 ps at FF in functional mode (passes).
+   * - K7
+     - In shift mode the divided trees bypass the ICG, divider and
+       inverter and land about 100 ps before clk_bs at SS, so scan hops
+       from divided to clk_bs registers need hold repair.
+     - risk, holds
+     - The timing ECO repairs hold in shift mode as well.
+     - Sign-off slack on run C5, shift mode: hold +4.1 ps at FF after the shift-mode ECO (21 hold buffers) (passes).
+   * - K8
+     - pclk registers were not shown on the scan clock in shift mode.
+     - editorial, does not hold
+     - pclk passes a test multiplexer that selects clk_bs when
+       ``test_mode`` is 1 (specification, section 7).
+     - Shift simulation through all 16 chains, whose chains hold pclk
+       registers (``make scan-shift``, run C5, passes).
+   * - K9
+     - ``clk_d4_out`` has a cap of 420 ps but no row in the budget.
+     - editorial, holds
+     - Its buffer hangs on the clk_d4 tree behind the root delay cells, and
+       the clock table gives it against 420 ps.
+     - Clock table on run C5: 338.5 ps at SS, 216.4 ps at FF (passes).
+   * - K10
+     - Editorial points: the crossing rule left out clk_bs's early spread,
+       clk_d2's aim contradicted the window, and the ICG setup sum left
+       out clock to output and the enable logic.
+     - editorial, holds
+     - Section 6.3 states the crossing rule per pair and clk_d2's aim on its
+       own, and section 6.2 counts clock to output and logic in the ICG's
+       window.
+     - Specification, sections 6.2 and 6.3.

@@ -20,61 +20,112 @@ the specification.
 2 Views
 =======
 
-The Makefile builds every view below from a clean checkout with the
-installed tools. None of them is committed.
+``make views`` builds every view below from the finished layout into
+``build/views/``, and ``make views-commit`` copies the abstract and the
+timing models into ``views/``, where they are committed. Sign-off compares
+the committed files with the ones it finds built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 22 38 40
 
    * - View
+     - File
      - Content
    * - Routed database
-     - OpenROAD database of the final routed block
+     - ``build/views/uaru_dbf.odb``
+     - OpenROAD database of the finished layout
    * - GDS
-     - layout of the block. The kit's SRAM macros have no layout, so the
-       six macros appear as references only and are filled in by the chip
+     - ``build/views/uaru_dbf.gds``
+     - layout with fill. The kit's SRAM macros have no layout, so the six
+       macros appear as references only and are filled in by the chip
        assembly from its own memory views.
    * - LEF
-     - abstract with the outline, the pins of the interface document,
-       section 2, the supply pins on M9 and obstructions over the block
+     - ``views/uaru_dbf.lef``
+     - outline, signal pins on their edges and layers, VDD and VSS on the
+       M9 straps, obstructions over M1 to M8
    * - Liberty
-     - timing model per corner (SS, TT and FF). It carries the latency from
-       ``clk_bs`` to ``clk_d4_out`` and the beam outputs against it.
+     - ``views/uaru_dbf_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model per corner, each written in a session with that corner
+       alone and without a driving cell. Every arc starts at a ``clk_bs``
+       edge, including the arc to ``clk_d4_out`` and the beam outputs.
    * - Netlist
-     - final Verilog netlist with scan chains
+     - ``build/views/uaru_dbf.v``
+     - final Verilog netlist with the scan chains
    * - SPEF
-     - parasitics of the final layout, at maximum RC for SS and minimum RC
-       for FF
+     - ``build/views/uaru_dbf_ss.spef``, ``_tt``, ``_ff``
+     - parasitics of the final layout. The kit's extraction rules hold one
+       RC corner, so the three files are equal.
    * - SDC
-     - one file per mode, flow/constraints/uaru_dbf_func.sdc and
-       flow/constraints/uaru_dbf_shift.sdc
+     - ``build/views/uaru_dbf_func.sdc``, ``_shift.sdc``
+     - the constraints of each mode in plain SDC, with the port delays'
+       reference registers resolved, so that they load without the
+       sign-off installation
 
-Every figure that depends on an SRAM rests on the kit's typical-only view
-with a 10% derate, and is an estimate.
+``make abstract-check`` loads the LEF and each of the SS and FF models into
+a small chip that holds only the block, and compares the ``clk_d4_out``
+latency and the worst input and output requirement of each port group with
+flat timing of the routed block at the same corner. Every figure must agree
+within 5 ps. The models hold late delays only, so chip hold on the block's
+outputs read from them is optimistic, and the chip must apply its own
+check derate to the setup and hold arcs.
 
 3 Clocks
 ========
 
 ``clk_bs`` must come from the chip's sampling PLL root, the same root that
 clocks the modulators and the channelizer. The block holds its insertion
-delay to 350 ps on ``clk_bs`` and to 420 ps on the divided clocks, measured
-at SS, so that its leaves arrive with those of the modulator and channelizer
-trees. The chip's trees are balanced to the block's mean ``clk_bs`` arrival,
-which the Liberty model and the block's clock table give. The input budgets
-of the block count from that mean arrival (specification, section 6.5).
+delay to 350 ps on ``clk_bs`` and to 420 ps on the divided clocks and
+``clk_d4_out``, measured at SS, so that its leaves arrive with those of the
+modulator and channelizer trees. The chip's trees are balanced to the
+block's mean ``clk_bs`` arrival, which the block's clock table gives. The
+input budgets of the block count from that mean arrival (specification,
+section 6.5).
 
 ``clk_d4_out`` leaves on the east edge with the beam bus. The channelizer
 must capture ``beam_out`` and ``beam_valid`` on the rising edge of
 ``clk_d4_out`` as received, and route the clock alongside the 129 data bits
 so that the pair keeps the budget of the specification, section 6.5. The
-divider sits inside the block, so the chip SDC must define ``clk_d4_out`` as
-a clock generated from ``clk_bs`` (divide by 4) at the block's pin. Its
-latency then comes from the Liberty model. The phase of ``clk_d4_out`` is set
-by the sync strobe as the interface document describes in section 4.
+divider sits inside the block, so the chip SDC defines ``clk_d4_out`` as a
+clock generated from ``clk_bs`` at the block's pin.
+
+.. code-block:: tcl
+
+   create_generated_clock -name clk_d4_out -source [get_pins u_dbf/clk_bs] \
+       -divide_by 4 [get_pins u_dbf/clk_d4_out]
+
+The Liberty model carries the latency of this clock as its arc from
+``clk_bs`` to ``clk_d4_out``, equal to the routed block's insertion delay at
+that corner, and the beam outputs as arcs from ``clk_bs``. With the model,
+``beam_out`` is launched from ``clk_bs`` and captured by ``clk_d4_out``, so
+the chip SDC also needs a multicycle setup of 4 and hold of 3 (``-start``)
+from ``clk_bs`` to ``clk_d4_out`` on those outputs. The chip balances the
+channelizer's capture tree against ``clk_d4_out`` as the model gives it.
+The phase of ``clk_d4_out`` is set by the sync strobe as the interface
+document describes in section 4.
 
 ``pclk`` is asynchronous to the other clocks and needs no balancing with
 them.
+
+The port budgets that the chip must keep are listed below. An input budget
+is the latest arrival after the reference clock's edge at the block's mean
+leaf arrival, and an output budget is the external delay that the chip may
+spend after the block's pin (specification, section 6.5).
+
+=============================== ========= ================ ============================
+Ports                           Edge      Budget (ps)      Reference clock
+=============================== ========= ================ ============================
+``elem_in[47:0]``               west      input 375        ``clk_bs``
+``sync_in``                     west      input 335        ``clk_bs``
+``beam_out[127:0]``,            east      output 1650      ``clk_d4_out`` at the pin
+``beam_valid``
+APB inputs                      north     input 5500       ``pclk``
+``prdata``, ``pready``,         north     output 5500      ``pclk``
+``pslverr``
+``scan_in``, ``scan_out``       south     4000 in shift    ``clk_bs`` as scan clock
+``rst_n``, ``presetn``          west,     asynchronous     synchronized inside
+                                north
+=============================== ========= ================ ============================
 
 4 Resets and sync strobe
 ========================
@@ -103,24 +154,55 @@ top mesh. The specification's static IR limit of 3% per rail covers the
 drop from the bumps to the cell rails, and the drops of the chip and the
 block add. The limit is therefore divided as below.
 
-================================================= ===========================
-Part of the path                                  Share of the supply
-================================================= ===========================
-chip: bumps, redistribution and chip grid down    2%
-to the block's M9 pins
-block: M9 pins down to the cell rails             1%
-total per rail                                    3%
-================================================= ===========================
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part of the path
+     - Share of the supply
+   * - chip: bumps, package, redistribution, and the lateral drop along the
+       block's M9 straps between the chip's connections to them
+     - 2%
+   * - block: M9 straps down to the cell rails
+     - 1%
+   * - total per rail
+     - 3%
 
 The larger share goes to the chip, because its grid carries the current of
-every block and its bump placement is not known to the block. The block's
-1% is judged with the supplies fed at points 50 um apart for each rail, with
-3 mW per weight table and 1.5 mW per capture buffer, so the chip must place
-its bumps, or its own mesh connections to the block's M9 pins, at least as
-densely. The block's sign-off check judges its drop against the locked 3%.
-The 1% share is the tighter target, and a drop above it stays an open item
-of the block until it is met. The block's power at the workload of the bench comes from
-the sign-off power check on the final netlist.
+every block, and the lateral drop in the top mesh depends on where its bumps
+land. The block's share is measured with every M9 strap of each net fed
+along its whole length, at points at most 2 um apart, so that no current
+runs along M9 and the drop starts at the block's pins (``make ir-block``).
+The drops with that feed and with the feed under the bump array of the
+specification, section 10, are given below. The power is that of the
+sign-off power check on the final netlist, on the bench's sustained
+workload, with 3 mW per weight table and 1.5 mW per capture buffer stated
+for the SRAMs, whose views carry no power: 55.1 mW on run C4 and 55.9 mW
+on run C5 at TT, 30.3 mW of it the SRAMs' stated power.
+
+================================================= ============ ============ ============
+Feed of the supplies                              Run          VDD          VSS
+================================================= ============ ============ ============
+every M9 strap, at most 2 um apart (block share)  C4           1.24%        0.81%
+                                                               (8.7 mV)     (5.7 mV)
+every M9 strap, at most 2 um apart (block share)  C5           1.33%        0.90%
+                                                               (9.3 mV)     (6.3 mV)
+bump array, 50 um apart for each rail             C4           1.94%        1.79%
+                                                               (13.6 mV)    (12.5 mV)
+bump array, 50 um apart for each rail             C5           2.03%        1.89%
+                                                               (14.2 mV)    (13.3 mV)
+================================================= ============ ============ ============
+
+Under the bump array the lateral drop in the top mesh reaches 1.0% on VDD
+and 1.2% on VSS at single cells (run C4). Of the chip's 2%, about 1.0% on
+VDD and 0.8% on VSS are then left for the bumps, package and
+redistribution, and a sparser array leaves less. VSS meets the block's
+share. VDD exceeds it by 0.33% (2.3 mV) on run C5, at clock leaf buffers in
+the channel between the SRAMs of weight tables 0 and 1 near the north edge
+(worst ``clkbuf_leaf_63_clk_bs_tree`` at 76.95, 163.89 um), and stays an
+open item of the block until it is met. The block's sign-off check feeds
+the supplies under the bump array and judges the drop against the locked
+3%.
 
 6 Scan
 ======
@@ -133,6 +215,13 @@ the SRAM enables low. Each chain starts with falling-edge flops, so a chip
 chain that feeds a ``scan_in`` port from a rising-edge flop on the same scan
 clock needs a lockup latch between them. In functional mode ``test_mode``
 and ``scan_en`` must be held at 0.
+
+Each ``scan_out`` is the AND of its chain and ``test_mode``, so it is 0 in
+functional mode from power-up on and needs no tie or hold at chip level.
+The chains leave out the 31 flops of the clock divider and its reset
+synchronizer, which sit on an early clk_bs tap and are bypassed in test
+mode. Their faults, about 0.1% of the block's stuck-at fault sites, cannot
+be tested through the chains.
 
 7 Status
 ========

@@ -371,8 +371,10 @@ Clock          Source                            Period    Setup / hold  Inserti
                                                            uncertainty   cap
 ============== ================================= ========= ============= =========
 clk_bs         port ``clk_bs``                   833.333   25 / 10       350
-clk_d2         divide by 2, at its test mux      1666.667  50 / 10       420
-clk_d4         divide by 4, at its test mux      3333.333  100 / 10      420
+clk_d2         divide by 2, at its divider       1666.667  50 / 10       420
+               register's output
+clk_d4         divide by 4, at its divider       3333.333  100 / 10      420
+               register's output
 clk_d4_out     port ``clk_d4_out``, from clk_d4  3333.333  100 / 10      420 at
                                                                          the port
 pclk           port ``pclk``                     10000     300 / 10      none
@@ -384,6 +386,15 @@ false path or clock group between them. pclk is asynchronous to all others.
 Its crossings are bounded by a maximum delay that ignores clock latency,
 with the hold check removed, and nothing else crosses.
 
+The constraints that sign-off reads and that are handed over define clk_d2
+and clk_d4 at the outputs of their divider registers. The flow reads the
+same constraints with both clocks moved to the test multiplexers, the first
+gates after the registers, because the tree builder fails on a generated
+clock at a register's output. Between the two points lie only the
+inverter and the multiplexer, which both definitions time as clock
+network, and the clock table gives the same figures under either to 0.1 ps
+on the routed layout of run C4.
+
 6.2 Divider and phase counter
 -----------------------------
 
@@ -392,22 +403,22 @@ nothing but their own next state and the two test multiplexers. clk_d4 is
 the counter's MSB and clk_d2 its inverted LSB, so every clk_d4 rising edge
 coincides with a clk_d2 and a clk_bs rising edge. Each divided clock leaves
 its register through a test multiplexer, which selects clk_bs when
-``test_mode`` is 1, and a root buffer. The generated clocks are defined on
-the test multiplexers, the first gate after each register, because the tree
-builder fails on a generated clock at a register's own output. The divider
-flops are SDFHx4 cells.
+``test_mode`` is 1, and a root buffer.
 
 The divider sits on an early tap of the clk_bs tree at the central clock
-root, because the divided trees must start early to meet 420 ps. A second
+root, because the divided trees must start early to meet 420 ps. Its reset
+chain (``div_age`` and the reset synchronizer ``u_sync_div``) sits on the
+same tap. None of these registers is on a scan chain (section 12), so the
+early tap makes no timed pair with the balanced clk_bs leaves. A second
 2-bit counter, the phase counter, sits on balanced clk_bs leaves and
 supplies the LO phase, the pairing enables and the strobe logic. Both
 counters advance with one common enable, computed by the balanced strobe
 logic, and an RTL assertion checks that they stay locked. The divider takes
-the enable through an ICG on its own clock, so the early tap exchanges no
-data with balanced registers and the only timed path into it is a
-clock-gating check. That enable is launched about 300 ps after the ICG's own
-clock edge, so its setup has about 833 - 300 - 25 = 508 ps less the gate's
-setup, and its hold is easy.
+the enable through an ICG on its own clock, so the only timed path into the
+early tap from the balanced leaves is a clock-gating check. That enable is
+launched about 300 ps after the ICG's own clock edge, so its clock to
+output, the enable logic and the gate's setup share about 833 - 300 - 25 =
+508 ps, and its hold is easy.
 
 A strobe sets the phase by holding both counters for 0 to 3 cycles, as given
 in the interface document, section 4.3. A hold only stretches a high or a low
@@ -417,43 +428,89 @@ chip of a terminal follows one common strobe to the same phase.
 6.3 Latency budget
 ------------------
 
-The divided clocks reach their sinks through a longer path than clk_bs, so
-their latency is budgeted by segment at SS as below.
+The caps bind the latest sink of each tree, and the skew limit binds every
+crossing register pair, so the budget is set per sink at SS. Each tree is
+described by its mean leaf latency and its spread, the latest sink less the
+mean. The rules follow from section 6.4.
 
-=========================================================== ==========
-Segment                                                     Budget (ps)
-=========================================================== ==========
-port ``clk_bs`` to the divider clock pins (early tap)       45
-divider register, test multiplexer and root buffer          120
-root buffer to the sinks                                    230
-total, against the cap of 420                               395
-=========================================================== ==========
+- clk_bs: latest sink at most 350 ps.
+- Divided trees and ``clk_d4_out``: latest sink at most 420 ps.
+- Within a tree and at every crossing: capture sink less launch sink, taken
+  over the register pairs, at most 80 ps in either direction. For a pair
+  from clk_bs to clk_d2 this is at most the latest clk_d2 sink less the
+  earliest clk_bs sink, which the budget holds to 65 ps.
 
-The clk_bs leaves are aimed about 40 ps before the clk_d2 leaves, which
-keeps every crossing pair within 80 ps while clk_bs stays under its own cap.
-With divided leaves at D, clk_bs lands at D - 40, so D must not exceed
-390 ps. The full segment budget of 395 ps would put clk_bs at 355 ps, so
-the clock script aims the divided trees at 390 ps or less, 30 ps inside
-their cap. clk_d4_out is measured at the port and counts towards the same
-420 ps. Multiplexers, root buffers and divided-tree buffers may be SLVT,
-which is a few hundred cells.
+Estimates at the clock-tree stage use placement parasitics with clock wires
+on M5, which the routed layout beats. Run C4 measured the shift from that
+stage to the routed and extracted layout at SS: 21 to 24 ps earlier on
+clk_bs, and 39 to 57 ps earlier on the divided trees, whose wires are
+longer. Runs C3 and C4 differed by up to 36 ps between two builds of the
+tree, so every figure keeps a margin of 15 ps at the routed layout and is
+judged again there. Padding cells and wires do not scale alike from SS to
+FF, so the FF table is judged on its own.
 
-The derivation above treats each tree as one arrival, while the caps bind
-the latest sink. Clock tree run C2 (runs/route.rst, section 2) measured
-at SS a clk_bs tree whose latest sinks arrive about 50 ps after its mean
-(59 ps with the tables' falling-edge write-data registers), and divided
-means of 385 and 378 ps with the port-to-divider segment at 71 ps, over
-its 45 ps. With the 40 ps lead, clk_bs meets 350 ps at its latest sink
-only if the divided means come to about 340 ps, or the clk_bs spread
-shrinks by the same amount. Run C2 missed the clk_bs cap at SS by 58 ps;
-this stays open.
+The budget below holds at SS on the routed layout. Run C5 is the layout
+built to it. Its two middle segments were not measured apart.
 
-The 40 ps offset helps setup and costs hold on every path from clk_bs to
-clk_d2 or clk_d4. Such a path is checked for hold at the coinciding edge,
-so its minimum delay, clock to output included, must exceed the offset plus
-10 ps of hold uncertainty and the capture flop's hold time at FF. Hold repair
-adds delay cells on the deserializer pairs and the reset crossings where the
-clock to output alone does not cover this.
+=========================================================== ========== ========== ==========
+Segment                                                     Budget     Run C4     Run C5
+=========================================================== ========== ========== ==========
+port ``clk_bs`` to the divider clock pins (trunk, ICG)      75         71.9       91.6
+divider register, multiplexer and root buffer               120        117        --
+divided tree, root buffer to the latest sink                200        196        --
+divided latest sink, against the cap of 420                 395        385        387.1
+clk_bs latest sink, against the cap of 350                  335        440        340.8
+clk_bs spread (latest sink less mean)                       15         92         17.3
+worst crossing pair, against the cap of 80                  65         50.6       42.9
+=========================================================== ========== ========== ==========
+
+Run C5 misses the budget on the port-to-divider segment, on the clk_bs
+latest sink and on its spread, and meets every cap. The trunk end now also
+drives the head buffer of the falling-edge clk_bs tree, which may explain
+the slower port-to-divider segment; that was not measured apart.
+
+The divided path up to its root buffer is fixed by its cells, so the
+divided trees set their own latency and the clk_bs tree is built to sit
+under them. A clk_bs tree whose sinks all lie between 320 and 335 ps meets
+both its cap and the crossing rule against divided sinks up to 385 ps.
+Run C4 missed on the clk_bs spread: its tree reached the tables'
+falling-edge write-data registers about 30 ps after the rising-edge
+registers beside them, since a falling edge crosses each buffer a little
+slower, and regions of the tree differed by up to 60 ps. The clock tree
+therefore takes these steps.
+
+1. The divider flops become DFFHQx4, whose true output drives the test
+   multiplexer, so the inverter behind a QN-only flop leaves the divided
+   path.
+2. The falling-edge sinks of clk_bs (1,064 registers) and of clk_d4 (139)
+   get tree nets of their own, each with its own head buffer at the root.
+3. The tree builder balances each tree net on its own.
+4. Every leaf of the two clk_bs trees that is earlier than their latest leaf
+   gets delay cells ahead of its leaf buffer (BUFx2 RVT, about 31 ps, then
+   BUFx2 SLVT, about 20 ps), up to the latest leaf. This lifts the clk_bs
+   mean towards the divided trees without moving the latest sink.
+5. Delay cells ahead of the head buffers then set the means. The
+   falling-edge clk_d4 tree comes within 10 ps of the rising one. clk_d2
+   crosses with both clk_bs and clk_d4, so it aims midway between them.
+   clk_bs is raised only where it trails the latest divided tree by more
+   than 75 ps, which at the routed shift above is about 55 ps. Each
+   picosecond of that raise comes off the clk_bs cap margin, which trial
+   X5 showed with a lead of 60 ps.
+
+Trial X4 at the clock-tree stage (placement of run C4) measured at SS a
+clk_bs mean of 345.8 ps and latest sink of 357.0 ps, a spread of 11 ps
+against 89 ps in run C4 at the same stage, with crossing pairs of 55.1 ps
+(clk_bs to clk_d2), 69.6 ps (clk_bs to clk_d4) and 47.9 ps (clk_d2 to
+clk_d4). The routed figures are in section 6.4. Multiplexers, root buffers
+and divided-tree buffers may be SLVT, and so may the fine delay cells of
+step 4, which is a few hundred cells.
+
+The clk_bs leaves lead the divided leaves, which helps setup and costs hold
+on every path from clk_bs to clk_d2 or clk_d4. Such a path is checked for
+hold at the coinciding edge, so its minimum delay, clock to output included,
+must exceed the lead plus 10 ps of hold uncertainty and the capture flop's
+hold time at FF. Hold repair adds delay cells on the deserializer pairs and
+the reset crossings where the clock to output alone does not cover this.
 
 6.4 Skew
 --------
@@ -461,10 +518,37 @@ clock to output alone does not cover this.
 Skew is measured over launch and capture register pairs, within each domain
 and at every crossing between clk_bs, clk_d2 and clk_d4, and must stay
 within 80 ps. The divider's own flops pair only with each other, so the
-clock table lists them apart with their offset from the balanced leaves.
-The SRAM clock pins stay on the register trees. The clock table of insertion
-and skew per clock at SS and FF, each figure against its target, comes from
-the clock tree run and is recorded in runs/.
+clock table lists them apart with their offset from the balanced leaves;
+every other pair is counted. The cross-ratio arrival spread, the largest
+difference between the mean arrivals of clk_bs, clk_d2 and clk_d4, is
+held to the same 80 ps. The SRAM clock pins stay on the register trees.
+The clock table of insertion and skew per clock at SS and FF, each figure
+against its target, comes from the routed layout. As built (run C5, the
+finished layout after both ECO rounds, extracted parasitics, one corner per
+session), every figure is within its cap.
+
+=========================================== ======= ======= =======
+Figure (ps)                                 Cap     SS      FF
+=========================================== ======= ======= =======
+clk_bs latest sink                          350     340.8   231.7
+clk_bs mean                                 --      323.5   210.5
+clk_d2 latest sink                          420     364.6   237.3
+clk_d4 latest sink                          420     387.1   254.9
+``clk_d4_out`` at the port                  420     338.5   216.4
+skew within clk_bs                          80      39.3    38.7
+skew within clk_d2                          80      20.1    17.3
+skew within clk_d4                          80      26.3    30.7
+skew within pclk                            80      29.4    24.3
+clk_bs/clk_d2 crossing pairs                80      42.9    26.1
+clk_bs/clk_d4 crossing pairs                80      42.9    33.0
+clk_d2/clk_d4 crossing pairs                80      36.4    29.7
+cross-ratio arrival spread                  80      48.2    31.2
+=========================================== ======= ======= =======
+
+The clk_bs latest sink keeps 9.2 ps under its cap, less than the 15 ps of
+the budget in section 6.3. The divider flops sit on the early tap at
+91.6 ps (SS), 232 ps before the mean clk_bs leaf, and pair only with each
+other.
 
 6.5 Port timing
 ---------------
@@ -797,11 +881,11 @@ are the only SLVT cells placed on purpose.
 12 Design for test
 ==================
 
-Every flop is a scan flop (SDFH or SDFL), swapped and stitched by the
-project's own odb scripts, because the flow's scan replacement fails on
-ASAP7. There are 16 chains, balanced by length. At the estimate of
-section 13 a chain holds about 810 flops, and a full load takes about 8.1 us
-at 100 MHz. Each chain stays on one clock
+Every flop off the divider's early tap is a scan flop (SDFH or SDFL),
+swapped and stitched by the project's own odb scripts, because the flow's
+scan replacement fails on ASAP7. There are 16 chains, balanced by length.
+At the estimate of section 13 a chain holds about 810 flops, and a full
+load takes about 8.1 us at 100 MHz. Each chain stays on one clock
 tree where it can, and a DLLx1 lockup latch is inserted where a chain crosses
 from one tree to another. The falling-edge flops, which are the SRAM input
 registers, go at the heads of the chains ahead of every rising-edge flop, so
@@ -809,6 +893,33 @@ that no captured bit is overwritten in the first shift. No chain ends on the
 first stage of a synchronizer. Clock gates are ICG cells with SE tied to
 ``scan_en``. ``scan_out`` is tied low in the RTL until the chains are
 stitched.
+
+Each chain ends in an AND2 gate of its last flop and ``test_mode``
+(``scan_out_gate_N``), placed at its ``scan_out`` pin, and a port buffer
+after it (``scan_out_gate_N_buf``). The port follows the
+chain when ``test_mode`` is 1 and is held at 0 in functional mode, from
+power-up on and through reset.
+
+The registers on the early tap of section 6.2 stay plain flops and are on
+no chain. They are found from the netlist, as the registers behind the
+sources of clk_d2 and clk_d4 together with every register in the fan-in of
+their data pins. A chain through them would make a timed pair between the
+early tap and the balanced clk_bs leaves, far beyond the skew limit of
+section 6.4. The registers left out are listed below.
+
+=========================================== ====== ==========
+Registers                                   Flops  Cell
+=========================================== ====== ==========
+``u_clkgen.div_d2``, ``u_clkgen.div_d4``    2      DFFHQx4
+``u_clkgen.div_age[27:1]``                  27     DFFHQNx1
+``u_clkgen.u_sync_div`` (both stages)       2      DFFHQNx1
+=========================================== ====== ==========
+
+In test mode the clock multiplexers bypass everything the divider drives, so
+the cost is the faults of these 31 flops and of their own next-state logic,
+which nothing on a chain can control or observe. They are 0.3% of the
+10,559 flops, and with the 58 gates of that logic they hold about 0.1% of
+the block's stuck-at fault sites, counted as connected cell pins.
 
 13 Size and budgets
 ===================

@@ -13,7 +13,7 @@ threads) on the RTL of the commit named, except the C runs: C1 continues P4
 through the clock tree and global route, C2 and C3 continue P7 through
 detailed routing (C2 stopped with 12 markers, slack from global routing)
 and, for C3, fill, extraction and GDS; C4 continues P8 to GDS and through
-the timing ECO and fix-up. C3's and C4's clk_bs slack and hold are
+the timing ECO and fix-up. C3's, C4's and C5's clk_bs slack and hold are
 ``signoff``'s, the worst over both modes and all corners (hold: shift mode,
 FF), its other slack the flow's report on the extracted parasitics, and
 its DRC count the sign-off deck's on its sample of windows. Slack is setup at the slow corner
@@ -21,7 +21,10 @@ with ideal clocks, 5% OCV, the specification's uncertainties and scan flops
 in. C1's slack uses global-route parasitics and gives hold at FF. Hold,
 overflow and DRC are not measured before the clock tree. Cells count every
 placed standard cell with taps, and utilization counts cells, taps and
-macros over the core. P1 ran on the draft RTL that commit 67a0704 then
+macros over the core. The X runs are clock-tree trials on the placement of
+C4 (X1 to X4) or C5 (X5), without repair, judged only by the clock table
+(``runs/clock_closure.rst``). C5 is the clean rebuild of ``make signoff``
+from placement P9. P1 ran on the draft RTL that commit 67a0704 then
 committed. The runs that decided something have run records of their own
 beside this table (first synthesis, placement, clock tree, routing).
 
@@ -41,4 +44,11 @@ C2   d1562c0  7     det. rt.   +10.3        0            clk_d4 +44 +5.0   0    
 C3   d1562c0  7     GDS        +16.7        0            clk_d4 +56 -46.3  0      0      65,565 53.7%
 P8   7cd783f  7     placed     -29.7        -32.8        clk_d4 +67 --     --     --     64,750 52.3%
 C4   7cd783f  7     GDS, ECO   +16.0        0            clk_d4 +45 +3.8   0      0      66,075 54.2%
+X1   7cd783f  7     tree       --           --           --         --     --     --     --     --
+X2   7cd783f  7     tree       --           --           --         --     --     --     --     --
+X3   7cd783f  7     tree       --           --           --         --     --     --     --     --
+X4   7cd783f  7     tree       --           --           --         --     --     --     --     --
+P9   7cd783f  7     placed     -7.3         -7.3         clk_d4 +65 --     --     --     64,790 52.3%
+X5   7cd783f  7     tree       --           --           --         --     --     --     --     --
+C5   7cd783f  7     GDS, ECO   +21.3        0            clk_d4 +43 +4.1   0      0      67,442 54.4%
 ==== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========

@@ -10,9 +10,9 @@ hold 256 beam states each, a sync strobe switches beams in 4 clk_bs cycles,
 two 256x64 buffers capture outputs for array calibration, and an APB3 register
 file runs on its own clock.
 
-![Routed uaru_dbf, run C4](runs/route.png)
+![Routed uaru_dbf, run C5](runs/route.png)
 
-The picture shows the finished layout of run C4 (RTL commit 7cd783f, after
+The picture shows the finished layout of run C5 (RTL commit 7cd783f, after
 both timing ECO rounds), supplies hidden: the four weight tables along the
 north edge with their M6 read wires, the two capture buffers in the south,
 element inputs on the west edge, beam outputs on the east edge, APB on the
@@ -20,90 +20,116 @@ north.
 
 ## Status
 
-The full sign-off run on run C4's finished layout (RTL commit 7cd783f,
-flow of commit 0818d98, layout variant eco) printed
+The block is not signed off. On run C5, `signoff run signoff/uaru_dbf.toml`
+printed
 
-    SIGNOFF PASS uaru_dbf: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN uaru_dbf (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, levels, faults
 
-in both modes (func, shift) at SS, TT and FF, and `runs/signoff.csv` holds
-its figures. The project's own targets that `signoff` does not measure are
-not all met: the clock table misses at SS and FF, and the four-state
-netlist reset leaves `scan_out` unknown (Open, below). The RTL is frozen
-(commit d1562c0, with one change since, commit 7cd783f, for a failing
-test). The figures below come from run C4 unless another run is named;
-its records are in `runs/route.rst`.
+in both modes (func, shift) at SS, TT and FF. The one open check is the
+clock-pin slew at TT: 24 falling-edge write-data registers on three leaves
+of the falling-edge clk_bs tree see 67.54 ps against 60 ps (a pending row
+with its cause). Every other check passes, including the record check
+against `runs/signoff.csv`, the rebuilt check of the committed views, and
+the die-area goal. Every own check passes on the same layout: the clock
+table within every cap at SS and FF, the scan shift, the four-state reset
+of the netlist with `scan_out` known, the Vt share, the floorplan and chain
+check, and the abstract check of the views. The RTL is frozen (commit
+d1562c0, with one change since, commit 7cd783f, for a failing test).
 
-Closed: the specification, interface and review documents; the bit-exact
-reference model and bench vectors; the full-size RTL at N1 = 7; the
-self-checking bench of eleven runs with coverage (99.3% of lines, 99.0% of
-branches) and mutants; constraints for both modes; the flow from RTL to a
-routed, streamed GDS with the project's own floorplan, pin, power-grid,
-scan, clock-tree, timing-ECO and fix-up scripts; setup and hold met in
-both modes at SS, TT and FF on run C4; full sign-off runs in both modes at
-every corner (run C3: FAIL on four checks; run C4: PASS).
+Closed: the specification, interface, review and integration documents;
+the bit-exact reference model and bench vectors; the full-size RTL at
+N1 = 7, frozen at commit d1562c0 with one change since (commit 7cd783f, for
+a failing test); the self-checking bench of eleven runs with coverage and
+mutants; constraints for both modes, with clk_d2 and clk_d4 defined at their
+divider registers; the flow from RTL to a routed, streamed GDS with the
+project's own floorplan, pin, power-grid, scan, clock-tree and timing-ECO
+scripts; the clock table within every cap at SS and FF; scan chains without
+the divider's early tap and with `scan_out` held low in functional mode;
+the hand-off views (abstract LEF, Liberty per corner, plain SDC) and their
+check against flat timing.
 
-Open (each in `signoff/pending`):
+Open (each in `signoff/pending`, or listed here):
 
-- clk_bs insertion delay at SS: 440.0 ps against the cap of 350 ps (run
-  C4; C3 had 403.8 ps). The divided clocks meet their 420 ps cap. The
-  specification's latency budget leaves no room for the spread of the
-  clk_bs tree (specification, section 6.3), and the balance steps of one
-  BUFx4 overshot the target by 19 ps in C4.
-- The clock table counts the scan path from the divider's early tap into
-  the chain-end lockup latch as a clk_bs pair: 260.0 ps at SS and 162.5 ps
-  at FF against 80 ps. Every other pair meets 80 ps.
-- The four-state reset simulation of the routed netlist leaves `scan_out`
-  unknown, because the chains end on datapath registers without reset;
-  every functional control output is known from R+16 on run C4.
-- The block's own IR share (1% from the M9 pins down, integration notes,
-  section 5) has not been measured apart; sign-off measures the drop from
-  the bumps.
-- Hand-off views (abstract, Liberty timing model with the exported clock's
-  latency) are not written yet.
+- The block's own IR share. Fed along every M9 strap, run C5 drops 1.33%
+  (9.3 mV) on VDD, against the 1% that the integration notes (section 5)
+  give the block; VSS drops 0.90%. The worst cells are clock leaf buffers
+  in the channel between the SRAMs of tables 0 and 1. No grid change has
+  been tried. The bump-fed drop that `signoff` judges is within its 3%.
+- Clock-pin slew at TT: 67.54 ps on 24 pins against 60 ps (run C5). The
+  ECO's step from BUFx8 to BUFx12 on the three leaves took it down from
+  73.06 ps only. Each leaf drives 30 registers along a table's channel and
+  takes its input from a BUFx2 delay cell of the leaf balance, so the
+  leaves need splitting or a stronger delay cell.
+- A clean rebuild of the final commit by `make signoff`, end to end: run C5
+  was resumed across the fixes of that rebuild (below).
+- Release 1.0 has not been made: it needs the items above closed, then
+  `make signoff` and `make views` from a clean checkout of the release
+  commit and `signoff run --release`.
 
 ## Targets and results
 
+All figures come from run C5 unless another run is named. C5 is `make
+signoff` in a fresh clone with an empty `build/` (resumed at the stage that changed after each of four stops on faults of
+the new scripts; synthesis to placement ran at commit 97b890c, the clock
+tree and routing at 4f641ff, the functional ECO at d847c8a and the shift
+ECO at 0bf3617, with the names repaired by `make rename-clashes` (2020799).
+The last stage reads the scripts of commit 0bf3617, but the earlier stages
+read older clock and ECO scripts than the final commit's, so the final
+commit has not been rebuilt end to end); its
+record is `runs/clock_closure.rst`, section 4, and `runs/signoff.csv` holds
+its sign-off figures.
+
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Throughput | at least 1.0 I/Q pair per beam per clk_d4 cycle | 1.0 | `signoff` bench figure, run C4 |
-| Beam-switch latency | at most 6 clk_bs cycles | 4 | `signoff` bench figure, run C4 |
-| Bench, 11 runs; coverage; mutants | pass; 90% lines and branches | pass; 99.3% and 99.0%; 100% and 95% caught | `signoff`, run C4 |
-| Setup, func and shift, SS / TT / FF | no negative slack | +16.0 / +17.8 / +19.1 ps | `signoff` slack, run C4 |
-| Hold, func and shift, SS / TT / FF | no negative slack | +18.8 / +11.0 / +3.8 ps | `signoff` slack, run C4 |
-| Insertion delay, maximum, SS | 350 ps clk_bs, 420 ps divided | 440.0 (missed), 384.9, 380.8, clk_d4_out 311.3 ps | `make clock-table-ss`, run C4 |
-| Insertion delay, maximum, FF | as above | 292.0, 246.5, 255.2, 200.2 ps | `make clock-table-ff`, run C4 |
-| Skew within domains and at crossings | 80 ps | 260.0 ps SS, 162.5 ps FF on the early-tap scan pair (missed); every other pair at most 50.6 ps SS, 29.6 ps FF | `make clock-table-ss/-ff`, run C4 |
-| Outline | about 1.5:1 | die 254.016 x 170.640 um = 43,345 um2 (1.489:1) | runs P7, P8, C4 |
-| Utilization at the start | 53% | 52.3% placed (P8); 54.2% finished (C4) | `check_floorplan.py`, `signoff` placement |
-| SLVT share | at most 32% of instances | 9.72% | `make vt-share-final`, run C4 |
-| Static IR drop, bump-fed | 3% per rail | 1.94% VDD (13.6 mV), 1.79% VSS | `signoff` ir, run C4 (16 um pads; one point a bump read 3.50% and 3.20% on run C3) |
-| Power, workload, TT | (reported) | 55.1 mW, 30.3 mW of it the macros' stated power | `signoff` power, run C4 |
-| Routing and DRC | no violations, signals on M2 to M7 | 0 router violations, 0 DRC violations (deck on the tool's sample of windows) | `signoff` routing and drc, run C4 |
-| Scan | 16 chains, shift passes on the final netlist | 16 chains of 659 to 660 flops; zeros, ones and a random pattern shift through each | `make scan-shift`, `make check-final`, run C4 |
+| Throughput | at least 1.0 I/Q pair per beam per clk_d4 cycle | 1.0 | `signoff` bench figure |
+| Beam-switch latency | at most 6 clk_bs cycles | 4 | `signoff` bench figure |
+| Bench, 11 runs; coverage; mutants | pass; 90% lines and branches | pass; 99.3% and 99.0%; 100% and 95% caught | `signoff` |
+| Setup, func and shift, SS / TT / FF | no negative slack | +21.3 / +101.0 / +137.7 ps | `signoff` slack |
+| Hold, func and shift, SS / TT / FF | no negative slack | +11.3 / +6.4 / +4.1 ps | `signoff` slack |
+| Insertion delay, maximum, SS | 350 ps clk_bs, 420 ps clk_d2, clk_d4, clk_d4_out | clk_bs 340.8, clk_d2 364.6, clk_d4 387.1, clk_d4_out 338.5 ps | `make clock-table-ss` |
+| Insertion delay, maximum, FF | as above | 231.7, 237.3, 254.9, 216.4 ps | `make clock-table-ff` |
+| Skew within domains, SS / FF | 80 ps | at most 39.3 ps SS, 38.7 ps FF | `make clock-table-ss/-ff` |
+| Skew at crossing pairs, SS / FF | 80 ps | at most 42.9 ps SS, 33.0 ps FF | `make clock-table-ss/-ff` |
+| Cross-ratio arrival spread, SS / FF | 80 ps | 48.2 ps SS, 31.2 ps FF | `make clock-table-ss/-ff` |
+| Outline | about 1.5:1, fixed at RTL freeze | die 254.016 x 170.640 um = 43,345 um2 | `signoff` goal die_area_um2 |
+| Utilization at the start | 53% | 52.3% placed (P9); 54.4% finished | `check_floorplan.py`, `signoff` placement |
+| SLVT share | at most 32% of instances | 9.83% | `make vt-share-final` |
+| Static IR drop, bump-fed | 3% per rail | 2.03% VDD (14.2 mV), 1.89% VSS (13.3 mV) | `signoff` ir |
+| Block IR share, fed along M9 | 1% per rail (integration notes) | 1.33% VDD (missed), 0.90% VSS | `make ir-block` |
+| Power, workload, TT | (reported) | 55.9 mW, 30.3 mW of it the macros' stated power | `signoff` power |
+| Routing and DRC | no violations, signals on M2 to M7 | 0 router violations, 0 DRC violations (deck on the tool's sample of windows) | `signoff` routing and drc |
+| Scan | 16 chains; shift passes; `scan_out` known after reset | 16 chains of 658 flops; zeros, ones and a random pattern shift through each; `scan_out` low in functional mode and known in all 90 samples | `make scan-shift`, `make reset4-netlist`, `make check-final` |
+| Abstract | model agrees with the routed block | every figure within 0.1 ps at SS and FF (5 ps allowed); clk_d4_out arc 307.4 / 236.8 / 199.0 ps at SS / TT / FF | `make abstract-check` |
 | Halfband 1 stopband rejection | (N1 = 7 chosen for size) | 66.5 dB | `make model` |
 
 ## Known weaknesses
 
-- The divider fault of RTL d1562c0 (its clock gate opened for the clear
-  only in a window that some power-up states skip) passed the bench and
-  `signoff`'s gate simulation from random starts, and was found only by
-  the four-state simulation of the routed netlist; the forced power-up
-  state in `tests/reset4/powerup_divider.v` now covers it on the RTL.
+- The clk_bs tree meets its cap with 9.2 ps to spare at SS, less than
+  the 15 ps that the specification's budget keeps (section 6.3).
+- The names of run C5's clock delay cells were repaired on its finished
+  layout by `make rename-clashes` (names only): the clock scripts of that
+  run named each cell like its net, which a Verilog netlist cannot hold.
+  The scripts now name them apart, but no run has yet gone through the
+  whole flow with that change.
+- The clock table's latencies were compared under both definitions of the
+  divided clocks (identical at SS and FF on run C5), but not with
+  `signoff`'s own latency figures, which are means with another treatment
+  of derates.
+- The ECO routes every wire again from its guide (about 25 minutes a
+  round), because routing only the changed nets stopped with DRT-1231
+  twice.
 - One mutant survives (number 106, `rtl/dbf_captrig.sv` line 32). It
   changes the value that the capture-start timer cycles through while idle,
   which starts or restarts nothing, so no test at the ports can see it.
-- `signoff`'s DRC ran the kit's deck on 94 of the die's 468 windows (its
-  own sample), and the kit has no LVS deck: LVS traced metal and vias to
-  the cells' pins. The fakeram macros have no layout and count by their
-  LEF.
+- `signoff`'s DRC ran the kit's deck on its own sample of windows, and the
+  kit has no LVS deck: LVS traced metal and vias to the cells' pins. The
+  fakeram macros have no layout and count by their LEF.
 - Timing of paths through the SRAMs rests on their typical-only Liberty
   views and is an estimate, as `signoff` notes.
-- The timing ECO and the fix-up were needed because the flow left the
-  scan enable, test mode and port buffers unrepaired and named inserted
-  buffers badly; the flow now does both after the clock tree, but no run
-  has yet gone from RTL to sign-off without the ECO.
-- The IR figure depends on the bump model (16 um pads, five feed points
-  each); with one point a bump, run C3 read 3.50% and 3.20%.
+- The Liberty models hold late delays only, so chip hold on the block's
+  outputs read from them is optimistic (integration notes, section 2).
+- The 31 flops of the divider's early tap are on no scan chain, about 0.1%
+  of the block's stuck-at fault sites (specification, section 12).
 
 ## Tools
 
@@ -111,7 +137,8 @@ The project needs the `signoff` command installed on this machine, which is
 its sign-off. It also uses OpenROAD-flow-scripts with the ASAP7 platform
 (`FLOW_HOME`, default `/opt/orfs/flow`), OpenROAD, Yosys with its built-in
 `read_slang`, KLayout (GDS), Verilator, Icarus Verilog, Python 3 with
-NumPy, and ImageMagick for the README pictures.
+NumPy, ImageMagick for the README pictures, and `unshare` and `mount`
+(run as root) for the plain-SDC check of the views.
 
 ## Use
 
@@ -135,13 +162,18 @@ checks.
 | `make synth`, `make floorplan`, `make place` | the flow, in `build/flow/` |
 | `make cts`, `make route`, `make finish` | clock tree, routing (12 threads), fill, extraction and GDS |
 | `make layout` | the finished layout: the flow to GDS, then a timing ECO in each mode (`flow/scripts/eco.tcl`) |
-| `make signoff` | the full sign-off run on the finished layout, with `--record` |
-| `make final-checks` | own checks on the finished layout: scan shift, four-state reset of the netlist, Vt share, floorplan and chains, clock table at SS and FF |
+| `make views` | hand-off views in `build/views/` (`make views-commit` copies the LEF and Liberty to `views/`) |
+| `make signoff` | the finished layout, the views, `signoff run` against the recorded figures, then every own check |
+| `make signoff-record` | as above, renewing `runs/signoff.csv` after a change that moves the figures |
+| `make final-checks` | own checks on the finished layout: scan shift, four-state reset of the netlist, Vt share, floorplan and chains, clock table at SS and FF, abstract check |
 | `make bad-inputs` | each own check on its deliberate bad input, which must fail |
-| `make bump-sources` | writes the IR feed points (`signoff/uaru_dbf.power.toml`, generated) |
+| `make ir-block` | the IR check with the supplies fed along every M9 strap |
+| `make bump-sources`, `make mesh-sources` | write the IR feed points (`signoff/uaru_dbf.power.toml` and `uaru_dbf.power_mesh.toml`, generated) |
 | `make runs/route.png` | the layout picture |
 
-Detailed routing takes about 40 minutes at twelve threads and 28 GB.
+A full `make signoff` takes about three hours on this machine: detailed
+routing about 23 minutes at twelve threads and 27 GB, and each ECO round
+about 35 minutes.
 
 ## Layout
 
@@ -150,9 +182,10 @@ Detailed routing takes about 40 minutes at twelve threads and 28 GB.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level bench and the SRAM simulation models |
 | `model/` | reference model, halfband design, vector generator |
-| `tests/` | vectors, reset simulation, scan shift simulation, bad inputs for the checks |
-| `flow/` | ORFS configuration, constraints by mode and hook scripts |
+| `tests/` | vectors, reset simulation, scan shift simulation, abstract wrapper, bad inputs for the checks |
+| `flow/` | ORFS configuration, constraints by mode, hook scripts, views |
 | `checks/` | own checks for targets that `signoff` does not measure |
-| `signoff/` | sign-off configuration, the locked limits, the IR feed points, open items |
+| `signoff/` | sign-off configurations, the locked limits, the IR feed points, open items |
+| `views/` | committed abstract LEF and Liberty models |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, sign-off figures and the layout pictures |
