@@ -242,3 +242,22 @@ four-state reset of the netlist with every control output and
 floorplan and chain check (16 chains through a test_mode gate).
 ``make ir-block`` measured 1.33% (9.28 mV) on VDD and 0.90% (6.27 mV) on
 VSS at 55.9 mW.
+
+The final ``signoff run signoff/uaru_dbf.toml`` on the finished layout,
+with the figures recorded and the views committed, printed:
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF OPEN uaru_dbf (not signed off): 29 passed; open: clocks; not applicable: frozen, antenna, levels, faults
+
+``make abstract-check`` passed at SS and FF (every figure within 0.1 ps of
+flat timing), the clock table read the same figures with the flow's
+definition of the divided clocks (``CLOCK_TABLE_MODE=flow``) at SS and FF,
+and ``make bad-inputs`` passed: each own check failed on its bad input,
+among them the chain with an ungated ``scan_out`` (not held low with
+``test_mode`` at 0), the model written with the driving cell (9 figures
+over at SS) and the func SDC without the sign-off installation. CI
+(``.ci/run`` in a fresh clone, empty HOME) passed on commit f7367ae.
+Not run: a second ECO round for the clock slew at TT, and a clean rebuild
+of the final commit from RTL without stops.
