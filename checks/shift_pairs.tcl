@@ -11,7 +11,8 @@
 # their clock pins' late latencies to the specification's 80 ps.
 # Inputs: SHIFT_PAIRS_DB, SHIFT_PAIRS_SDC, SHIFT_PAIRS_CORNER,
 # SHIFT_PAIRS_LIBS, and SHIFT_PAIRS_SPEF or else SHIFT_PAIRS_RC (a wire RC
-# script for estimate_parasitics -placement).
+# script for estimate_parasitics -placement). The largest pair is printed with
+# each register's late latency (ps) in brackets.
 
 set skew_cap 80
 
@@ -65,7 +66,8 @@ foreach pin [all_registers -data_pins] {
     set skew [expr {abs([dict get $latency $capture] - [dict get $latency $launch])}]
     if {$skew > $largest} {
       set largest $skew
-      set worst_pair "$launch -> $capture/[get_name [$pin liberty_port]]"
+      set worst_pair [format "%s (%.1f) -> %s/%s (%.1f)" $launch [dict get $latency $launch] \
+                        $capture [get_name [$pin liberty_port]] [dict get $latency $capture]]
     }
     if {$skew > $skew_cap} {
       lappend over [format "%s -> %s %.1f ps" $launch $capture $skew]

@@ -129,7 +129,8 @@ It runs the model's self-check and the four-state reset simulations, then
 `signoff run signoff/uaru_dbf.toml --only lock,design,bench,coverage,mutants`,
 the flow through detailed placement, `signoff --early` on the placed
 database, `signoff --only grid,macros` on it, and the floorplan, scan and Vt
-checks.
+checks. `.ci/run` (fresh clone, empty `HOME`, empty `build/`) passed on
+commit b62295a in 30 minutes.
 
 | Command | What it does |
 |---|---|
