@@ -19,23 +19,19 @@ west edge, beam outputs on the east edge, APB on the north.
 
 ## Status
 
-On run C6, `signoff run signoff/uaru_dbf.toml` with the committed views and
-recorded figures (commit 1a5a06c plus the figures of this commit) printed
+Release 1.0 is commit b62295a. From a fresh clone of that commit with an
+empty `build/`, `make signoff` ran without a stop: synthesis, floorplan,
+placement, scan, clock tree, routing, fill, GDS, both timing ECO rounds,
+`make views`, `signoff run signoff/uaru_dbf.toml` and `make final-checks`
+(run R1, `runs/release.rst`). Its sign-off run printed
 
     SIGNOFF PASS uaru_dbf: 30 passed; not applicable: frozen, antenna, levels, faults
 
-in both modes (func, shift) at SS, TT and FF, and `signoff/pending` is
-empty. Every own check of `make final-checks` passed on the same layout
-(clock table within every cap at SS and FF, scan shift, four-state reset of
-the netlist with `scan_out` known, Vt share, floorplan and chains, abstract
-check at SS and FF, latency comparison with sign-off, shift-mode pair skew),
-and `make bad-inputs` passed (each own check fails on its bad input).
-
-Run C6 is `make signoff` in a fresh clone with an empty `build/`, but it
-was resumed at the timing ECO three times after faults of the new leaf
-repair (commits b90da9a, 2a2c904, 2a14802; `runs/clock_closure.rst`,
-section 6). Synthesis through routing ran at commit ae1b771, whose flow
-those commits do not touch.
+in both modes (func, shift) at SS, TT and FF, with the record check equal
+to `runs/signoff.csv` (figures of run C6) and the rebuilt check passing on
+the committed LEF and Liberty. `signoff run signoff/uaru_dbf.toml
+--release` on the same build also printed SIGNOFF PASS (exit 0). `signoff/pending` is
+empty.
 
 Closed: the specification, interface, review and integration documents;
 the reference model and bench; the frozen RTL (commit d1562c0, one change
@@ -44,20 +40,30 @@ clk_d2 and clk_d4 at their divider registers; the flow from RTL to GDS with
 the timing ECO; the clock table within every cap at SS and FF; the clock-pin
 slew at TT (50.9 ps against 60); the block's own IR share (0.91% VDD, 0.50%
 VSS against 1%); scan with `scan_out` held low in functional mode; the
-hand-off views and their check.
+hand-off views and their check; release 1.0.
 
-Open:
-
-- Release 1.0 has not been made. It needs `make signoff` and `make views`
-  from a clean checkout of the release commit without stops, then
-  `signoff run --release`; run C6 was resumed at the ECO, so no run of the
-  final commit has yet gone through end to end without a stop.
+Open: no target. The known weaknesses below stand.
 
 ## Targets and results
 
 All figures come from run C6 (`runs/clock_closure.rst`, section 6;
 `runs/signoff.csv` holds its sign-off figures); the flow is that of commit
-2a14802.
+2a14802. Run R1 (release 1.0, commit b62295a, `runs/release.rst`) gave the
+same sign-off figures, clock table, shift-mode pair skew and latency
+comparison; the bump-fed IR and block IR share figures were not rerun on
+R1 and stand from C6.
+
+## Release 1.0
+
+Release 1.0 is commit b62295a, built by run R1: `make signoff` from a fresh
+clone with an empty `build/`, without a stop, then `signoff run
+signoff/uaru_dbf.toml --release`; both sign-off runs printed SIGNOFF PASS.
+Setup +18.0 ps and hold +3.1 ps worst over both modes and all corners;
+clock table at SS clk_bs 345.6, clk_d2 362.7, clk_d4 392.2, clk_d4_out
+342.5 ps, at FF 234.7, 237.6, 261.5, 220.3 ps; power 56.0 mW; 67,568
+placed cells at 54.4%. The hand-off views are built by `make views` into
+`build/views/`; the committed LEF and Liberty equal R1's, and the Liberty's
+clk_d4_out arc is 311.2 / 240.6 / 202.7 ps at SS / TT / FF.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -92,8 +98,9 @@ All figures come from run C6 (`runs/clock_closure.rst`, section 6;
 - The ECO's timing repair sees split clock leaves without wire on their
   new nets; the next round and sign-off read them extracted.
 - `make shift-pairs-ss` and `-ff` give the same largest skew, 56.1 ps, on
-  the same pair at both corners on run C6 (C5: 62.6 and 52.6 ps); this has
-  not been explained.
+  the same pair at both corners on runs C6 and R1 (C5: 62.6 and 52.6 ps):
+  the falling-edge write-data register `u_wt1.sram_wdata[75]` into weight
+  table 1's SRAM. Why it does not move with the corner is not explained.
 - The ECO routes every wire again from its guide (about 25 minutes a
   round), because routing only the changed nets stopped with DRT-1231
   twice.
