@@ -104,7 +104,8 @@ clk_d4_out arc is 311.2 / 240.6 / 202.7 ps at SS / TT / FF.
 - The ECO routes every wire again from its guide (about 25 minutes a
   round), because routing only the changed nets stopped with DRT-1231
   twice.
-- One mutant survives (number 106, `rtl/dbf_captrig.sv` line 32). It
+- One mutant survives (number 105 in run R1, 106 in earlier runs;
+  `rtl/dbf_captrig.sv` line 32). It
   changes the value that the capture-start timer cycles through while idle,
   which starts or restarts nothing, so no test at the ports can see it.
 - `signoff`'s DRC ran the kit's deck on its own sample of windows, and the
