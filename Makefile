@@ -240,6 +240,9 @@ eco:
 	  RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS_BUILT) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
 
+# Release 1.1: the capture start ECO on the release 1.0 layout
+include eco/cap_start/eco.mk
+
 # Picture of the finished layout for the README, supplies hidden
 runs/route.png: $(FINAL).odb
 	mkdir -p build/image

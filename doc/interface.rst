@@ -224,7 +224,7 @@ Old-frame outputs launched after edge k+1 are delayed by the p held cycles.
 Addresses are byte addresses. ``paddr[1:0]`` is ignored. Every access to an
 address not listed completes at once with ``pslverr`` = 1, reads 0 and
 changes nothing. A write to a read-only register, a read of a write-only
-register and a CAP_CTRL write with bit 0 = 0 complete at once with
+register and a CAP_CTRL write with ARM = 0 complete at once with
 ``pslverr`` = 0 and change nothing, and such reads return 0. The table lists each register's access type and reset value
 after ``presetn``.
 
@@ -244,7 +244,7 @@ Offset     Name           Access Reset        Content
 0x040      STAGE0         RW     0            staging row bits 31:0
 ...        ...            ...    ...          STAGEi at 0x040+4i holds bits 32i+31 to 32i
 0x05C      STAGE7         RW     0            staging row bits 255:224
-0x060      CAP_CTRL       WO     --           write with bit 0 = 1: arm both buffers
+0x060      CAP_CTRL       WO     --           bit 0 ARM, bit 1 START (section 5.5)
 0x064      CAP_ADDR       RW     0            bits 7:0 SAMPLE, bit 8 BUFFER, bit 9 HALF
 0x068      CAP_READ       RO     --           selected half of a capture word
 ========== ============== ====== ============ =============================================
@@ -268,14 +268,15 @@ STROBE_COUNT read the count has been copied into a hold register   clk_bs
 CODE_ERR write    the flags are clear, and seen clear in pclk      clk_bs
 TABLE_WRITE       the staging row has been written to the table    clk_bs
 TABLE_READ        the word is in the read-data hold register       clk_bs
-CAP_CTRL arm      the capture is armed                             clk_d4
+CAP_CTRL arm      the capture is armed, or started when START = 1  clk_d4
 CAP_READ          the word is in the capture hold register         clk_d4
 ================= ================================================ ==================
 
 Each crossing access above ends with ``pslverr`` = 1 and no effect when
 STATUS.CORE_RESET is 1 at its setup phase, or becomes 1 while it waits. It
-then reads 0. In the first case it has no wait state. CAP_CTRL arm also ends with ``pslverr`` = 1 and no effect while
-a capture is armed or running. CAP_READ ends with ``pslverr`` = 1 and reads 0
+then reads 0. In the first case it has no wait state. A CAP_CTRL arm, with
+either value of START, also ends with ``pslverr`` = 1 and no effect while a
+capture is armed or running. CAP_READ ends with ``pslverr`` = 1 and reads 0
 while a capture is armed or running.
 
 5.3 Weight tables
@@ -345,6 +346,64 @@ instants.
 
 An arm while ARMED or RUNNING ends with ``pslverr`` = 1 and changes nothing.
 Capture state is reset by rst_n only.
+
+5.5.1 Start by register write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A CAP_CTRL write with ARM = 1 and START = 1 starts both buffers without a
+strobe, for bring-up and for calibration with the strobe line idle. START is
+new in release 1.1. A write with START = 0 behaves exactly as in release 1.0,
+and a write with ARM = 0 changes nothing, whatever the value of START.
+
+The write crosses to clk_d4 like an arm. Let S be the pclk rising edge that
+samples its setup phase and A the clk_d4 rising edge on which it is acted on.
+With the clk_d4 domain out of reset, A is the third or fourth clk_d4 rising
+edge after S. Which of the two is not specified, because the request passes
+a two-stage synchronizer. On edge A, with no capture armed or running, both
+buffers enter RUNNING without passing ARMED, and CAP_DONE is cleared. Sample
+i of each buffer (i = 0 to 255) is the word that ``beam_out`` launches on the
+clk_d4 rising edge A+1+i, that is, the output that the receiver samples at
+the clk_d4_out rising edge A+2+i. The buffers enter DONE on edge A+256.
+STATUS.CAP_ARMED stays 0 throughout.
+
+The access holds ``pready`` low until the start has been acknowledged.
+``pready`` is 1 after the fourth or fifth pclk rising edge after A, and the
+access completes with ``pslverr`` = 0 on the next pclk rising edge. A STATUS
+read whose setup phase follows the completion reads CAP_RUNNING = 1 until
+two or three pclk cycles after edge A+256, and CAP_DONE = 1 from then on.
+
+The table lists the outcome wherever the start meets another request.
+
+========================================== ===============================================
+Start by register write meets               Outcome
+========================================== ===============================================
+a strobe captured in the clk_d4 cycle of    the capture starts on edge A as above and the
+A or in the cycle before or after it        strobe never starts or restarts it. The strobe
+                                            acts on the data path as usual, so samples
+                                            around a phase move are the unspecified
+                                            outputs of section 4.4
+a strobe during the capture                 no restart and no change to the sample count.
+                                            The buffers record whatever ``beam_out``
+                                            launches
+a capture armed (ARMED) or RUNNING,         ``pslverr`` = 1 and no change, for a start and
+whichever way it was started                for a plain arm alike
+DONE, or no capture since rst_n             the capture starts. DONE is no obstacle to
+                                            either kind of arm
+rst_n low before the access completes       the access ends with ``pslverr`` = 1 and reads
+                                            0, and the capture state is IDLE after the
+                                            reset, whether or not edge A was reached
+presetn low before the access completes     the access is abandoned. The capture has
+                                            started if edge A came before presetn reached
+                                            the clk_d4 side, and otherwise never starts
+                                            because of this write. Which of the two is
+                                            free. Capture state is kept through presetn
+setup phase in the first pclk cycle in      served normally: the capture starts and the
+which an access is served after rst_n       access completes with ``pslverr`` = 0. A is
+(section 6.1) or after presetn (6.2)        then the third or fourth clk_d4 rising edge
+                                            after S, or the first edge after the clk_d4
+                                            domain leaves reset, whichever is later
+a CAP_READ while the capture runs           ``pslverr`` = 1 and reads 0, as in release 1.0
+========================================== ===============================================
 
 5.6 Error flags and strobe count
 --------------------------------

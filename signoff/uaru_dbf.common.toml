@@ -3,22 +3,7 @@
 # Sign-off settings shared by the uaru_dbf configurations
 # ============================================================================
 
-design = "design.json"
 patience = 4
-
-[vars]
-work    = "build/flow"
-variant = "eco"
-stage   = "6_final"
-
-# ----------------------------------------------------------------------------
-# Views from the flow
-# ----------------------------------------------------------------------------
-
-[files]
-synth = "$work/results/asap7/uaru_dbf/base/1_2_yosys.v"
-odb   = "$work/results/asap7/uaru_dbf/$variant/$stage.odb"
-gds   = "$work/results/asap7/uaru_dbf/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -136,17 +121,3 @@ reason = "APB request data is held in pclk from the request toggle until the ack
 scheme = "qualified"
 from   = ["u_bs_regs.count_hold", "u_wt*.read_word", "u_capctl.read_word", "u_capctl.reply_error"]
 reason = "reply data is held on the far side from before its acknowledge toggle until the next request, and pclk loads it only after the synchronized acknowledge"
-
-# ----------------------------------------------------------------------------
-# Committed views
-# ----------------------------------------------------------------------------
-
-# The abstract and the timing models that chip integration reads, written
-# by make views and committed by make views-commit
-[[rebuilt]]
-committed = "views/uaru_dbf.lef"
-built     = "build/views/uaru_dbf.lef"
-
-[[rebuilt]]
-committed = "views/uaru_dbf_*.lib"
-built     = "build/views/uaru_dbf_*.lib"
