@@ -335,17 +335,24 @@ Word bits        Content of buffer c
 HALF = 0 reads bits 31:0 and HALF = 1 bits 63:32.
 
 Writing CAP_CTRL with bit 0 = 1 arms both buffers (state ARMED) and clears
-CAP_DONE. Arming only prepares the buffers. The first strobe after the arm
-has completed starts both (state RUNNING). If that strobe is captured at edge
+CAP_DONE. Arming only prepares the buffers. The first strobe captured after
+the clk_d4 edge on which the arm is acted on starts both (state RUNNING), so
+a strobe captured before the access completes can start them. If that strobe is captured at edge
 k, sample 0 is output y2[0] of the new frame, whose newest sample is k+3, and
 samples 1 to 255 are the 255 outputs after it. The buffers then stop (state
-DONE). A further strobe captured within 33 edges after the starting or the
-latest restarting strobe restarts the count, so sample 0 is then y2[0] of that strobe's frame. Two
+DONE). A further strobe captured at one of the 33 edges after the starting
+or the latest restarting strobe (edges k+1 to k+33 for a strobe at k)
+restarts the count, so sample 0 is then y2[0] of that strobe's frame. Two
 terminals armed alike and strobed together therefore record the same
 instants.
 
 An arm while ARMED or RUNNING ends with ``pslverr`` = 1 and changes nothing.
-Capture state is reset by rst_n only.
+The state is judged as it stands before the clk_d4 edge on which the arm is
+acted on, so an arm acted on at the edge on which a capture enters DONE is
+refused. A refused arm has the wait states of an accepted one. Capture state
+is reset by rst_n only. STATUS bits 1 to 3 pass separate synchronizers, so
+for one pclk cycle around a change of state a read can show two of them set,
+or none.
 
 5.5.1 Start by register write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -362,15 +369,17 @@ edge after S. Which of the two is not specified, because the request passes
 a two-stage synchronizer. On edge A, with no capture armed or running, both
 buffers enter RUNNING without passing ARMED, and CAP_DONE is cleared. Sample
 i of each buffer (i = 0 to 255) is the word that ``beam_out`` launches on the
-clk_d4 rising edge A+1+i, that is, the output that the receiver samples at
-the clk_d4_out rising edge A+2+i. The buffers enter DONE on edge A+256.
-STATUS.CAP_ARMED stays 0 throughout.
+(i+1)-th clk_d4 rising edge after A, which the receiver samples at the next
+clk_d4_out rising edge. Edges are counted in clk_d4 here, so a hold that
+stretches clk_d4 changes no sample number. The buffers enter DONE on the
+256th clk_d4 rising edge after A. STATUS.CAP_ARMED stays 0 throughout.
 
 The access holds ``pready`` low until the start has been acknowledged.
 ``pready`` is 1 after the fourth or fifth pclk rising edge after A, and the
 access completes with ``pslverr`` = 0 on the next pclk rising edge. A STATUS
 read whose setup phase follows the completion reads CAP_RUNNING = 1 until
-two or three pclk cycles after edge A+256, and CAP_DONE = 1 from then on.
+two or three pclk cycles after the 256th clk_d4 edge after A, and
+CAP_DONE = 1 from then on.
 
 The table lists the outcome wherever the start meets another request.
 
@@ -389,9 +398,12 @@ a capture armed (ARMED) or RUNNING,         ``pslverr`` = 1 and no change, for a
 whichever way it was started                for a plain arm alike
 DONE, or no capture since rst_n             the capture starts. DONE is no obstacle to
                                             either kind of arm
-rst_n low before the access completes       the access ends with ``pslverr`` = 1 and reads
-                                            0, and the capture state is IDLE after the
-                                            reset, whether or not edge A was reached
+rst_n low before the access completes       the capture state is IDLE after the reset,
+                                            whether or not edge A was reached. The access
+                                            ends with ``pslverr`` = 1 if STATUS.CORE_RESET
+                                            becomes 1 before it completes (section 5.2).
+                                            When rst_n falls within three pclk cycles of
+                                            the completion, either reply is correct
 presetn low before the access completes     the access is abandoned. The capture has
                                             started if edge A came before presetn reached
                                             the clk_d4 side, and otherwise never starts
@@ -399,9 +411,12 @@ presetn low before the access completes     the access is abandoned. The capture
                                             free. Capture state is kept through presetn
 setup phase in the first pclk cycle in      served normally: the capture starts and the
 which an access is served after rst_n       access completes with ``pslverr`` = 0. A is
-(section 6.1) or after presetn (6.2)        then the third or fourth clk_d4 rising edge
-                                            after S, or the first edge after the clk_d4
-                                            domain leaves reset, whichever is later
+(section 6.1) or after presetn (6.2)        the third or fourth clk_d4 rising edge after
+                                            S, or later while the clk_d4 domain is still
+                                            in reset. Samples launched before
+                                            ``beam_valid`` first rises after rst_n hold
+                                            words that are not specified
+a capture entering DONE on edge A          refused, as the state before edge A is RUNNING
 a CAP_READ while the capture runs           ``pslverr`` = 1 and reads 0, as in release 1.0
 ========================================== ===============================================
 
@@ -460,8 +475,9 @@ keeps running on its active weights, the capture state is kept, and no
 transfer in flight before presetn takes effect afterwards. In particular no
 table write, pending-state write, flag clear or arm is performed because of
 the reset, whatever the number of transfers before it. An access whose setup
-phase starts in the first pclk cycle after presetn rises is served
-normally.
+phase is sampled at the third pclk rising edge after presetn rises, or at a
+later one, is served normally. With presetn rising before a falling pclk
+edge, the second rising edge already serves it.
 
 6.3 Handshakes in reset
 -----------------------

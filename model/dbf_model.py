@@ -482,6 +482,27 @@ def capture(launches, strobe_edges, arm_done_edge):
     return buffers
 
 
+def capture_by_write(launches, start_edge):
+    """The 256 words of both capture buffers after a start by register write.
+
+    start_edge is the clk_d4 edge A on which the write is acted on. Sample i
+    is the output launched on the clk_d4 edge A+1+i, and strobes never
+    restart the count.
+    """
+    index = next((i for i, launch in enumerate(launches) if launch.edge == start_edge), None)
+    if index is None:
+        raise ValueError(f"edge {start_edge} is not a clk_d4 edge")
+    first = index + 1
+    if first + CAPTURE_DEPTH > len(launches):
+        raise ValueError(f"no complete capture after edge {start_edge}")
+    buffers = ([], [])
+    for launch in launches[first:first + CAPTURE_DEPTH]:
+        word = pack_beam_out(launch.value)
+        buffers[0].append(word & ((1 << 64) - 1))
+        buffers[1].append(word >> 64)
+    return buffers
+
+
 def first_valid_output(n1):
     """Index r of the first y2 whose samples all follow the frame origin."""
     return -(-(24 + n1) // 4)
@@ -542,6 +563,13 @@ def main():
         expected = frame_outputs(stim, 452)[0]
         if buffers[0][0] != pack_beam_out(expected) & ((1 << 64) - 1):
             print(f"N1={n1}: capture sample 0 differs from y2[0] of the strobe's frame")
+            failed += 1
+
+        # Start by write on the clk_d4 edge before y2[0] of the same frame
+        # is launched, which records the same words
+        started = capture_by_write(launches, nominal_launch(452, 0) - 4)
+        if started != buffers:
+            print(f"N1={n1}: capture started by write differs from the strobe's capture")
             failed += 1
 
     print("PASS" if failed == 0 else "FAIL")

@@ -1,0 +1,242 @@
+# ============================================================================
+# eco.tcl
+# Capture start ECO on the finished release 1.0 database
+# ============================================================================
+
+# Run through ORFS ('make cap-start-layout') in the layout variant cap_start,
+# on a copy of release 1.0's finished database (6_eco_in.odb). The logic
+# edits come from cone_diff.py (edits.tcl). New cells go into filler space
+# near their pins, every start cell stays where it is, and only the nets
+# whose pins changed are routed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_eco_in.odb 6_eco_mode.sdc
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set results $::env(RESULTS_DIR)
+
+set spef $::env(UARU_ECO_SPEF)
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set_propagated_clock [all_clocks]
+puts "ECO before, worst slack over both corners:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ============================================================================
+# Logic edits
+# ============================================================================
+
+global_route -start_incremental
+
+proc eco_make_cell {name master} {
+  set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  if {$cell eq "NULL"} {
+    utl::error FLW 981 "eco.tcl: cannot make $name of $master"
+  }
+}
+
+proc eco_make_net {name} {
+  odb::dbNet_create [ord::get_db_block] $name
+}
+
+proc eco_pin {cell pin} {
+  set inst [[ord::get_db_block] findInst $cell]
+  if {$inst eq "NULL"} {
+    utl::error FLW 982 "eco.tcl: no cell $cell"
+  }
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 983 "eco.tcl: no pin $cell/$pin"
+  }
+  return $iterm
+}
+
+proc eco_connect {cell pin net} {
+  set target [[ord::get_db_block] findNet $net]
+  if {$target eq "NULL"} {
+    utl::error FLW 984 "eco.tcl: no net $net"
+  }
+  [eco_pin $cell $pin] connect $target
+}
+
+proc eco_disconnect {cell pin} {
+  [eco_pin $cell $pin] disconnect
+}
+
+proc eco_remove_cell {cell} {
+  odb::dbInst_destroy [[ord::get_db_block] findInst $cell]
+}
+
+proc eco_remove_net {net} {
+  odb::dbNet_destroy [[ord::get_db_block] findNet $net]
+}
+
+source $results/edits.tcl
+global_connect
+
+# ============================================================================
+# Placement in filler space
+# ============================================================================
+
+# Each new cell goes to the nearest filler boundary, in any row, from which
+# filler and decap cells alone cover its width, counted from the mean of
+# its pins' cells. Only the fillers under the cell are removed, and the gap
+# that the last of them leaves is filled with one-site fillers, so no other
+# cell moves.
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_orient {}
+set fillers {}
+foreach row [$block getRows] {
+  dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    lassign [$inst getLocation] x y
+    dict lappend fillers $y [list $x [expr {$x + [[$inst getMaster] getWidth]}] [$inst getName]]
+  }
+}
+dict for {y list} $fillers {
+  dict set fillers $y [lsort -integer -index 0 $list]
+}
+
+proc eco_target {inst} {
+  set xs 0
+  set ys 0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+      continue
+    }
+    foreach other [$net getITerms] {
+      set cell [$other getInst]
+      if {$cell eq $inst || [$cell getPlacementStatus] in {NONE UNPLACED}} {
+        continue
+      }
+      lassign [$cell getLocation] x y
+      incr xs $x
+      incr ys $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 985 "eco.tcl: [$inst getName] has no placed neighbour"
+  }
+  return [list [expr {$xs / $count}] [expr {$ys / $count}]]
+}
+
+set fill_count 0
+set filler_master [$db findMaster $::env(UARU_ECO_FILLER)]
+set removed_fillers {}
+foreach name [split [string trim [read [open $results/new_cells.txt]]] "\n"] {
+  set inst [$block findInst $name]
+  set width [[$inst getMaster] getWidth]
+  lassign [eco_target $inst] tx ty
+
+  # Nearest filler boundary with filler cover for the cell's width
+  set best {}
+  set best_distance -1
+  dict for {y list} $fillers {
+    set dy [expr {abs($y - $ty)}]
+    if {$best_distance >= 0 && $dy >= $best_distance} {
+      continue
+    }
+    set count [llength $list]
+    for {set i 0} {$i < $count} {incr i} {
+      set x [lindex $list $i 0]
+      set distance [expr {abs($x - $tx) + $dy}]
+      if {$best_distance >= 0 && $distance >= $best_distance} {
+        continue
+      }
+      set end [lindex $list $i 1]
+      set j $i
+      while {$end < $x + $width && $j + 1 < $count && [lindex $list [expr {$j + 1}] 0] == $end} {
+        incr j
+        set end [lindex $list $j 1]
+      }
+      if {$end >= $x + $width} {
+        set best_distance $distance
+        set best [list $y $x $end [lrange $list $i $j]]
+      }
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 986 "eco.tcl: no filler space for $name"
+  }
+  lassign $best y x end covered
+
+  # The fillers under the cell out, the cell in, the gap filled again
+  set names {}
+  foreach entry $covered {
+    set filler [lindex $entry 2]
+    odb::dbInst_destroy [$block findInst $filler]
+    lappend removed_fillers $filler
+    lappend names $filler
+  }
+  $inst setOrient [dict get $row_orient $y]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  set kept {}
+  foreach entry [dict get $fillers $y] {
+    if {[lsearch -exact $names [lindex $entry 2]] < 0} {
+      lappend kept $entry
+    }
+  }
+  for {set fx [expr {$x + $width}]} {$fx < $end} {incr fx $site_width} {
+    set fill_name "eco_cap_start_fill_$fill_count"
+    incr fill_count
+    set fill [odb::dbInst_create $block $filler_master $fill_name]
+    $fill setOrient [dict get $row_orient $y]
+    $fill setLocation $fx $y
+    $fill setPlacementStatus PLACED
+    lappend kept [list $fx [expr {$fx + $site_width}] $fill_name]
+  }
+  dict set fillers $y [lsort -integer -index 0 $kept]
+  puts [format "ECO place %s (%s) at %.3f %.3f, %.1f um from its target, %d fillers out" $name \
+          [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
+          [expr {$best_distance / 1000.0}] [llength $names]]
+}
+global_connect
+check_placement -verbose
+
+set out [open $results/removed_fillers.txt w]
+puts $out [join $removed_fillers "\n"]
+close $out
+
+# ============================================================================
+# Routing of the changed nets
+# ============================================================================
+
+set rerouted 0
+foreach name [split [string trim [read [open $results/touched_nets.txt]]] "\n"] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "ECO nets to route again: $rerouted"
+
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_cap_start.rpt
+set_routing_layers \
+  -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+detailed_route \
+  -output_drc $::env(REPORTS_DIR)/cap_start_route_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+global_connect
+
+estimate_parasitics -global_routing
+puts "ECO after, changed nets on global-route estimates:"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+orfs_write_db $results/6_1_fill.odb
+file copy -force $results/6_eco_in.sdc $results/6_1_fill.sdc
