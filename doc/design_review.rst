@@ -286,3 +286,124 @@ that covers it.
        own, and section 6.2 counts clock to output and logic in the ICG's
        window.
      - Specification, sections 6.2 and 6.3.
+
+3 Capture start review
+======================
+
+The capture start of release 1.1 (interface description, section 5.5.1,
+and the ECO plan) was reviewed by a reviewer who had no part in the change
+and got only the requirements, the interface text and the ECO plan. Each
+finding below came with a concrete failing case. The bench run is
+``cap_start`` in the patched design description (``eco/cap_start/tb.patch``),
+and the ECO figures are those of the run record ``runs/eco_cap_start.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 29 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - rst_n falls 5 ns before a start completes. STATUS.CORE_RESET rises
+       two or three pclk cycles later, so the access completes with
+       ``pslverr`` = 0, while the first text demanded 1 for any rst_n low
+       before completion.
+     - high, holds
+     - Section 5.5.1 gives ``pslverr`` = 1 when CORE_RESET rises before
+       completion, either reply within three pclk cycles of it, and IDLE
+       after the reset in every case.
+     - ``cap_start``: rst_n before and after A, at least three pclk cycles
+       before completion (passes).
+   * - E2
+     - The plan did not show what a strobe inside the 33-edge window
+       reads, so a strobe one edge after A could restart a capture
+       started by register write.
+     - medium, does not hold
+     - The restart window opens only on a strobe taken while ARMED, and a
+       start by register write never sets ARMED (ECO plan, section 2).
+     - ``cap_start``: strobes in the clk_d4 cycles before, at and after A,
+       and two inside the window during the capture; 256 consecutive
+       samples from A+1 each time (passes).
+   * - E3
+     - presetn rises at 7 ns, between a falling and a rising pclk edge.
+       An access set up in the next cycle is sampled while the slave is
+       still in reset, although the first text called it served.
+     - medium, holds
+     - Section 6.2 now serves an access sampled at the third pclk rising
+       edge after presetn rises, or the second when presetn rises before
+       a falling edge.
+     - ``cap_start``: first served access after presetn (passes);
+       ``rst_apb_odd`` and ``rst_apb_even`` (pass).
+   * - E4
+     - A start right after rst_n records samples launched before
+       ``beam_valid`` rises, whose words no section gave.
+     - medium, holds
+     - Section 5.5.1 leaves those samples unspecified and bounds A only
+       from below while the clk_d4 domain is in reset.
+     - ``cap_start``: first served access after rst_n, samples after
+       ``beam_valid`` compared (passes).
+   * - E5
+     - Register names carry the generated cell-type suffix, and ABC remaps
+       the flat design, so a structural cone comparison finds thousands
+       of changed cones that are equal in function.
+     - medium, holds
+     - ``cone_diff.py`` matches registers by name without the suffix and
+       compares cones by 2,048 random vectors with matched leaves, macro
+       and clock-gate inputs included. Sign-off's equivalence check then
+       proves the ECO netlist against the new synthesis.
+     - The structural comparison gave 3,239 changed endpoints, the
+       simulation 15 (run record); sign-off ``equiv`` on the ECO layout.
+   * - E6
+     - Removing every cell without a load would take fillers, taps and
+       decaps, and a legalizer with every start cell locked has no free
+       site.
+     - medium, holds
+     - Removal starts only from the disconnected data nets of changed
+       registers and takes combinational cells. New cells go into filler
+       space, and only the fillers under them are removed.
+     - Sign-off ``frozen`` (placement, clock tree) and ``placement`` on the
+       ECO layout.
+   * - E7
+     - The start adds paths from the pclk command register to the sample
+       count in clk_d4.
+     - medium, does not hold
+     - The crossing entry for ``u_apb.command`` and the clock-level
+       maximum delay from pclk to clk_d4 name no endpoint, so they cover
+       the new paths.
+     - Sign-off ``crossings`` and ``constrained`` on the ECO layout.
+   * - E8
+     - A start acted on at the edge on which a capture enters DONE: refuse
+       or start, and with which wait states.
+     - low, holds
+     - Section 5.5 judges the state before that edge (refused), with the
+       wait states of an accepted arm.
+     - ``cap_start``: start and arm at the DONE edge (passes).
+   * - E9
+     - A strobe between an arm's edge A and its completion starts the
+       capture, while release 1.0's text waited for completion.
+     - low, holds
+     - Section 5.5 counts from the edge on which the arm is acted on.
+     - No run places a strobe in that interval. The text now states what
+       the RTL and the reference model do.
+   * - E10
+     - A second strobe at k+33: inside the restart window or not.
+     - low, holds
+     - Section 5.5 names edges k+1 to k+33.
+     - The reference model's window (33 edges, inclusive), which
+       ``capture`` compares against (passes). No run places a strobe at
+       exactly k+33.
+   * - E11
+     - RUNNING falls and DONE rises through separate synchronizers, so a
+       STATUS read can show both or neither for one cycle.
+     - low, holds
+     - Section 5.5 states it.
+     - ``cap_start`` accepts that one cycle only (passes).
+   * - E12
+     - Edge numbers mixed clk_bs and clk_d4 counts, which differ once a
+       hold stretches clk_d4.
+     - low, holds
+     - Section 5.5.1 counts samples in clk_d4 edges after A.
+     - ``cap_start`` (passes).

@@ -4,7 +4,7 @@
 # ============================================================================
 
 include = ["signoff/uaru_dbf.limits.toml", "signoff/uaru_dbf.common.toml",
-           "signoff/uaru_dbf.power.toml"]
+           "signoff/uaru_dbf.power.toml", "signoff/uaru_dbf_cap_start.frozen.toml"]
 
 design = "build/eco_cap_start/src/design.json"
 
@@ -17,3 +17,36 @@ stage   = "6_final"
 synth = "$work/results/asap7/uaru_dbf/cap_start_synth/1_2_yosys.v"
 odb   = "$work/results/asap7/uaru_dbf/$variant/$stage.odb"
 gds   = "$work/results/asap7/uaru_dbf/$variant/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# ECO targets
+# ----------------------------------------------------------------------------
+
+# The patch synthesizes to 37 cells (36 gates and the register
+# u_apb.command[7]) whose pins touch 86 nets, counted on release 1.0's
+# database by cone_diff.py before the ECO ran. Up to eight more cells may go
+# to timing repair of the new paths, and the router may move one neighbour
+# of each changed net.
+[[goal]]
+figure = "cells_added"
+max    = 45
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 172
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+# ----------------------------------------------------------------------------
+# Committed views of release 1.1
+# ----------------------------------------------------------------------------
+
+[[rebuilt]]
+committed = "views/cap_start/uaru_dbf.lef"
+built     = "build/views_cap_start/uaru_dbf.lef"
+
+[[rebuilt]]
+committed = "views/cap_start/uaru_dbf_*.lib"
+built     = "build/views_cap_start/uaru_dbf_*.lib"

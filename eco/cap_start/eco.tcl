@@ -226,6 +226,12 @@ puts "ECO nets to route again: $rerouted"
 
 global_route -end_incremental \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_cap_start.rpt
+# A trial may stop here, to judge placement and global routing first
+if {[info exists ::env(UARU_ECO_STOP)] && $::env(UARU_ECO_STOP) eq "global_route"} {
+  orfs_write_db $results/6_0_global_route.odb
+  exit
+}
+
 set_routing_layers \
   -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
