@@ -95,3 +95,18 @@ proc clock_latencies {pin transition side} {
   $paths finish
   return $found
 }
+
+# Transition (rise or fall) of the clock edge that a register or macro clock
+# pin acts on, from its clock-to-output or setup arcs, or empty
+proc active_transition {vertex} {
+  set transition ""
+  set edges [$vertex out_edge_iterator]
+  while {[$edges has_next]} {
+    set edge [$edges next]
+    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q" "setup"}} {
+      set transition [[lindex [$edge timing_arcs] 0] from_edge_name]
+    }
+  }
+  $edges finish
+  return $transition
+}

@@ -49,19 +49,6 @@ foreach name $table_clocks {
 
 # Late arrival of the clock edge that the pin acts on, less the edge's own
 # time, so that divided clocks count from the clk_bs port like clk_bs.
-proc active_transition {vertex} {
-  set transition ""
-  set edges [$vertex out_edge_iterator]
-  while {[$edges has_next]} {
-    set edge [$edges next]
-    if {[$edge role] in {"Reg Clk to Q" "Latch En to Q" "setup"}} {
-      set transition [[lindex [$edge timing_arcs] 0] from_edge_name]
-    }
-  }
-  $edges finish
-  return $transition
-}
-
 proc pin_latency {pin {transition ""}} {
   if {$transition eq ""} {
     set transition [active_transition [lindex [$pin vertices] 0]]

@@ -7,12 +7,13 @@
 # on the clk_bs port, reaches every register through the test multiplexers
 # of the divided clocks and pclk. The clock table (clock_table.tcl) judges
 # the functional mode; this script takes every pair of registers with a
-# timing path in shift mode, scan inputs included, and holds the skew of
-# their clock pins' late latencies to the specification's 80 ps.
+# timing path in shift mode, scan inputs included, and holds the skew
+# between the late latencies of the launching and capturing clock edges to
+# the specification's 80 ps.
 # Inputs: SHIFT_PAIRS_DB, SHIFT_PAIRS_SDC, SHIFT_PAIRS_CORNER,
 # SHIFT_PAIRS_LIBS, and SHIFT_PAIRS_SPEF or else SHIFT_PAIRS_RC (a wire RC
 # script for estimate_parasitics -placement). The largest pair is printed with
-# each register's late latency (ps) in brackets.
+# each register's active edge and its late latency (ps) in brackets.
 
 set skew_cap 80
 
@@ -24,24 +25,28 @@ if {[sta::find_clock scan_clk] eq "NULL"} {
   fail "$sdc defines no scan_clk"
 }
 
-# Late latency (ps) at a clock pin, over the clock edges that reach it
-proc late_latency {pin} {
-  set worst ""
-  foreach transition {rise fall} {
-    dict for {clock value} [clock_latencies $pin $transition max] {
-      if {$worst eq "" || $value > $worst} {
-        set worst $value
-      }
-    }
-  }
-  return $worst
-}
-
+# Active edge latencies
+# Each pin is timed on the edge it acts on, never on the later of its rise
+# and fall. The SRAM write-data flops launch on the falling edge into the
+# SRAM's rising edge, and the other transition at either pin would give a
+# skew that no path has. A register that no clock reaches on its active edge
+# (the divider flops behind their clock gate in shift mode) is listed and
+# not paired.
 set latency {}
+set active {}
+set idle {}
 foreach pin [all_registers -clock_pins] {
-  set value [late_latency $pin]
-  if {$value ne ""} {
-    dict set latency [get_full_name [$pin instance]] $value
+  set transition [active_transition [lindex [$pin vertices] 0]]
+  if {$transition eq ""} {
+    continue
+  }
+  set instance [get_full_name [$pin instance]]
+  set values [dict values [clock_latencies $pin $transition max]]
+  if {[llength $values]} {
+    dict set latency $instance [tcl::mathfunc::max {*}$values]
+    dict set active $instance $transition
+  } elseif {[dict size [clock_latencies $pin [expr {$transition eq "rise" ? "fall" : "rise"}] max]]} {
+    lappend idle $instance
   }
 }
 if {![dict size $latency]} {
@@ -66,8 +71,10 @@ foreach pin [all_registers -data_pins] {
     set skew [expr {abs([dict get $latency $capture] - [dict get $latency $launch])}]
     if {$skew > $largest} {
       set largest $skew
-      set worst_pair [format "%s (%.1f) -> %s/%s (%.1f)" $launch [dict get $latency $launch] \
-                        $capture [get_name [$pin liberty_port]] [dict get $latency $capture]]
+      set worst_pair [format "%s (%s %.1f) -> %s/%s (%s %.1f)" \
+                        $launch [dict get $active $launch] [dict get $latency $launch] \
+                        $capture [get_name [$pin liberty_port]] \
+                        [dict get $active $capture] [dict get $latency $capture]]
     }
     if {$skew > $skew_cap} {
       lappend over [format "%s -> %s %.1f ps" $launch $capture $skew]
@@ -83,6 +90,9 @@ puts "Database   $database"
 puts "Parasitics $parasitics"
 puts [format "Clocked registers %d, pairs %d, largest skew %.1f ps (cap %d): %s" \
         [dict size $latency] $pairs $largest $skew_cap $worst_pair]
+if {[llength $idle]} {
+  puts "Not clocked on their active edge, not paired: [join [lsort $idle] {, }]"
+}
 if {[llength $over]} {
   foreach line [lrange $over 0 19] {
     puts "  over: $line"

@@ -96,7 +96,16 @@ clock generated from ``clk_bs`` at the block's pin.
 
 The Liberty model carries the latency of this clock as its arc from
 ``clk_bs`` to ``clk_d4_out``, equal to the routed block's insertion delay at
-that corner, and the beam outputs as arcs from ``clk_bs``. With the model,
+that corner, and the beam outputs as arcs from ``clk_bs``. Every arc is the
+bare routed delay from an ideal edge at the ``clk_bs`` pin, with no driving
+cell and no derate (``clk_d4_out`` 311.2 ps at SS, 202.7 ps at FF). The chip
+adds two terms of its own. Its ``clk_bs`` driver sets the transition at the
+pin, which the arc takes as ideal (a BUFx2 added 15.0 ps at SS and 7.1 ps at
+FF), and its OCV derate applies to the arc (5% late added 15.6 ps at SS and
+10.2 ps at FF). The block's insertion caps of 350 ps on ``clk_bs`` and
+420 ps on ``clk_d4_out`` are judged with both terms, as the block's clock
+table reads them (342.5 ps for ``clk_d4_out`` and 345.6 ps for the latest
+``clk_bs`` sink at SS; specification, section 6.1). With the model,
 ``beam_out`` is launched from ``clk_bs`` and captured by ``clk_d4_out``, so
 the chip SDC also needs a multicycle setup of 4 and hold of 3 (``-start``)
 from ``clk_bs`` to ``clk_d4_out`` on those outputs. The chip balances the

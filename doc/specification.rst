@@ -399,6 +399,31 @@ its active edge; on sign-off's own parasitics of run C5, the clock table's
 figure of that kind equals sign-off's on all 10,562 registers to within
 0.001 ps at SS and FF, under either definition (``make latency-compare``).
 
+The insertion caps of the table above are judged on the clock table
+(``make clock-table-ss`` and ``-ff``), which times the routed layout with the
+functional constraints as handed over: the BUFx2 driving cell on every input
+port, ``clk_bs`` included, and the 5% late derate on cells and nets. The
+Liberty models and the abstract check time the same layout from an ideal
+edge at the ``clk_bs`` pin, with no driving cell and no derate, which is the
+bare routed delay. The table gives both definitions on run R2's finished
+layout, which equals run R1's, together with the share of each term when it
+is added alone.
+
+==================================== ======= ======= ======= ======= =======
+Figure (ps)                          Cap     Clock   Bare    Driver  Derate
+                                             table                   alone
+==================================== ======= ======= ======= ======= =======
+clk_bs latest sink, SS               350     345.6   315.6   +13.6   +15.8
+``clk_d4_out`` at the port, SS       420     342.5   311.2   +15.0   +15.6
+clk_bs latest sink, FF               350     234.7   216.5   +7.0    +10.8
+``clk_d4_out`` at the port, FF       420     220.3   202.7   +7.1    +10.2
+==================================== ======= ======= ======= ======= =======
+
+clk_bs therefore keeps 4.4 ps under its cap at SS on the clock table's
+definition and 34.4 ps on the bare figure. The caps hold on the clock
+table's figure, because the chip's own driver and derate come on top of the
+bare arc (integration notes, section 3).
+
 6.2 Divider and phase counter
 -----------------------------
 

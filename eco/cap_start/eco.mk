@@ -60,6 +60,9 @@ CAP_START_RESULTS = $(FLOW_WORK)/results/asap7/uaru_dbf/cap_start
 CAP_START_FILLER  = FILLERxp5_ASAP7_75t_L
 CAP_START_LIBS    = $(call corner_libs,TT)
 
+# Routing repeats exactly only at one thread count
+CAP_START_CORES   = 8
+
 cap-start-layout: layout cap-start-synth
 	rm -rf $(CAP_START_RESULTS) $(FLOW_WORK)/logs/asap7/uaru_dbf/cap_start \
 	  $(FLOW_WORK)/reports/asap7/uaru_dbf/cap_start
@@ -75,7 +78,7 @@ cap-start-layout: layout cap-start-synth
 	  openroad -exit -no_init $(CAP_START)/dump_db.tcl
 	$(PYTHON) $(CAP_START)/cone_diff.py $(FLOW_RESULTS)/1_2_yosys.v $(CAP_START_SYNTH) \
 	  $(CAP_START_RESULTS)/start_dump.txt $(CAP_START_RESULTS) $(CAP_START_LIBS)
-	$(ORFS_BUILT) FLOW_VARIANT=cap_start NUM_CORES=$(ROUTE_CORES) \
+	$(ORFS_BUILT) FLOW_VARIANT=cap_start NUM_CORES=$(CAP_START_CORES) \
 	  UARU_ECO_SPEF=$(FINAL).spef UARU_ECO_FILLER=$(CAP_START_FILLER) \
 	  RUN_SCRIPT=$(CURDIR)/$(CAP_START)/eco.tcl RUN_LOG_NAME_STEM=6_0_cap_start run
 	$(ORFS_BUILT) FLOW_VARIANT=cap_start do-6_report do-gds

@@ -133,12 +133,23 @@ The test command, which `.ci/run` calls, is:
 
     make ci
 
-It runs the model's self-check and the four-state reset simulations, then
-`signoff run signoff/uaru_dbf.toml --only lock,design,bench,coverage,mutants`,
-the flow through detailed placement, `signoff --early` on the placed
-database, `signoff --only grid,macros` on it, and the floorplan, scan and Vt
-checks. `.ci/run` (fresh clone, empty `HOME`, empty `build/`) passed on
-commit b62295a in 30 minutes.
+It runs two jobs side by side (`.ci/side_by_side`). The function job runs
+the model's self-check and the four-state reset simulations, applies the
+release 1.1 patches (`make cap-start-src`) and runs `signoff run
+signoff/uaru_dbf_cap_start.toml --only lock,design,bench,coverage,mutants`
+on the patched RTL. The flow job takes the frozen release 1.0 RTL through
+synthesis, floorplan and global placement (which stitches the scan
+chains), runs `signoff --early` on the globally placed database and the
+floorplan, scan and Vt checks on it, and `signoff --only grid,macros` on the
+floorplan database beside global placement, because in the globally
+placed database the cells are not yet on rows and the supplies of cells
+added in placement are joined only after detailed placement. Whether placed cells clear the macros and whether those added
+cells reach their supplies is left to `make signoff`. So is the release 1.0
+bench on the frozen RTL (`make bench`), which CI no longer runs; the
+release 1.1 bench holds every release 1.0 run. `.ci/run` (fresh clone,
+empty `HOME`, empty `build/`) took 584 s on commit 8e78fa9 with the CI
+changes of commit 16159ac, against 958 s for the previous CI on commit
+26b1da2, both beside a place-and-route run.
 
 | Command | What it does |
 |---|---|
