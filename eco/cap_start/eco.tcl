@@ -222,6 +222,23 @@ foreach name [split [string trim [read [open $results/touched_nets.txt]]] "\n"] 
   }
   incr rerouted
 }
+# Nets of the pins that the router named in DRT-1231
+set access_file $::env(UARU_ECO_ACCESS_PINS)
+foreach line [split [read [open $access_file]] "\n"] {
+  set line [string trim $line]
+  if {$line eq "" || [string index $line 0] eq "#"} {
+    continue
+  }
+  set split [string last "/" $line]
+  set iterm [eco_pin [string range $line 0 [expr {$split - 1}]] [string range $line [expr {$split + 1}] end]]
+  set net [$iterm getNet]
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+    puts "ECO net [$net getName] routed again for pin $line"
+  }
+}
 puts "ECO nets to route again: $rerouted"
 
 global_route -end_incremental \
