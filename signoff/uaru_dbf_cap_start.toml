@@ -22,18 +22,18 @@ gds   = "$work/results/asap7/uaru_dbf/$variant/6_final.gds"
 # ECO targets
 # ----------------------------------------------------------------------------
 
-# The patch synthesizes to 37 cells (36 gates and the register
-# u_apb.command[7]) whose pins touch 86 nets, counted on release 1.0's
-# database by cone_diff.py before the ECO ran. Up to eight more cells may go
-# to timing repair of the new paths, and the router may move one neighbour
-# of each changed net.
+# The patch synthesizes to 47 cells (46 gates and the register
+# u_apb.command[7]) whose pins touch 118 nets, counted on release 1.0's
+# database by cone_diff.py with exact cone comparison before run F2. Up to
+# eight more cells may go to buffers on long new branches, and the router
+# may move one neighbour of each changed net.
 [[goal]]
 figure = "cells_added"
-max    = 45
+max    = 55
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 172
+max    = 236
 
 [[goal]]
 figure = "cells_moved"

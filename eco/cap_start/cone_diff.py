@@ -175,6 +175,22 @@ WIDTH = 2048
 MASK = (1 << WIDTH) - 1
 
 
+PATTERNS = {}
+
+
+def leaf_pattern(index, count):
+    """Truth-table column of leaf index among count leaves."""
+    if (index, count) not in PATTERNS:
+        width = 1 << index
+        pattern = ((1 << width) - 1) << width
+        length = 2 * width
+        while length < (1 << count):
+            pattern |= pattern << length
+            length *= 2
+        PATTERNS[(index, count)] = pattern
+    return PATTERNS[(index, count)]
+
+
 def compile_function(text):
     """A Liberty function as a Python function of named bit vectors."""
     if text.strip() in ("0", "1"):
@@ -194,6 +210,7 @@ class Simulation:
         self.functions = functions
         self.compiled = {}
         self.memo = {}
+        self.supports = {}
 
     def key(self, net):
         if net in ("CONST0", "CONST1"):
@@ -225,6 +242,66 @@ class Simulation:
             self.compiled[(master, pin)] = compile_function(text)
         return self.compiled[(master, pin)]
 
+    def support(self, net):
+        """Leaf keys of a net's cone."""
+        if net in self.supports:
+            return self.supports[net]
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.supports:
+                stack.pop()
+                continue
+            leaf = self.key(current)
+            if leaf is not None:
+                self.supports[current] = frozenset([leaf])
+                stack.pop()
+                continue
+            cell, _ = self.netlist.driver[current]
+            inputs = list(self.netlist.pins[cell].values())
+            missing = [n for n in inputs if n not in self.supports]
+            if missing:
+                stack.extend(missing)
+                continue
+            self.supports[current] = frozenset().union(*[self.supports[n] for n in inputs])
+            stack.pop()
+        return self.supports[net]
+
+    def exhaustive(self, net, order):
+        """Truth table of a net over every value of the leaves in order."""
+        size = 1 << len(order)
+        mask = (1 << size) - 1
+        values = {}
+        for index, leaf in enumerate(order):
+            values[leaf] = leaf_pattern(index, len(order))
+        memo = {}
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in memo:
+                stack.pop()
+                continue
+            leaf = self.key(current)
+            if leaf is not None:
+                if leaf == ("C", "CONST0"):
+                    memo[current] = 0
+                elif leaf == ("C", "CONST1"):
+                    memo[current] = mask
+                else:
+                    memo[current] = values[leaf]
+                stack.pop()
+                continue
+            cell, pin = self.netlist.driver[current]
+            inputs = self.netlist.pins[cell]
+            missing = [n for n in inputs.values() if n not in memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            names, function = self.gate(self.netlist.cells[cell][0], pin)
+            memo[current] = function(*[memo[inputs[name]] for name in names]) & mask
+            stack.pop()
+        return memo[net]
+
     def of(self, net):
         stack = [net]
         while stack:
@@ -247,6 +324,60 @@ class Simulation:
             self.memo[current] = function(*[self.memo[inputs[name]] for name in names])
             stack.pop()
         return self.memo[net]
+
+
+EXHAUSTIVE_LEAVES = 22
+
+
+class Structure:
+    """Structural signature of every net, interned as integers, shared by
+    both netlists: equal signatures mean equal cones, cell for cell."""
+
+    table = {}
+
+    def __init__(self, simulation):
+        self.simulation = simulation
+        self.netlist = simulation.netlist
+        self.memo = {}
+
+    def of(self, net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in self.memo:
+                stack.pop()
+                continue
+            leaf = self.simulation.key(current)
+            if leaf is not None:
+                self.memo[current] = self.table.setdefault(leaf, len(self.table))
+                stack.pop()
+                continue
+            cell, pin = self.netlist.driver[current]
+            inputs = sorted(self.netlist.pins[cell].items())
+            missing = [n for _, n in inputs if n not in self.memo]
+            if missing:
+                stack.extend(missing)
+                continue
+            entry = (self.netlist.cells[cell][0], pin, tuple((p, self.memo[n]) for p, n in inputs))
+            self.memo[current] = self.table.setdefault(entry, len(self.table))
+            stack.pop()
+        return self.memo[net]
+
+
+def same_function(first, first_net, second, second_net):
+    """True if two nets have one function of the same leaves: exhaustively
+    up to EXHAUSTIVE_LEAVES leaves, by random vectors above that."""
+    if first.structure.of(first_net) == second.structure.of(second_net):
+        return True
+    support = first.support(first_net)
+    if support != second.support(second_net):
+        return False
+    if first.of(first_net) != second.of(second_net):
+        return False
+    if len(support) > EXHAUSTIVE_LEAVES:
+        return True
+    order = sorted(support - {("C", "CONST0"), ("C", "CONST1")})
+    return first.exhaustive(first_net, order) == second.exhaustive(second_net, order)
 
 
 def endpoints(netlist):
@@ -330,6 +461,8 @@ def main():
 
     old_signatures = Simulation(old, functions)
     new_signatures = Simulation(new, functions)
+    old_signatures.structure = Structure(old_signatures)
+    new_signatures.structure = Structure(new_signatures)
     old_points = endpoints(old)
     new_points = endpoints(new)
 
@@ -338,7 +471,7 @@ def main():
     for point, (cell, net) in sorted(new_points.items()):
         if point not in old_points:
             changed.append((point, "new"))
-        elif new_signatures.of(net) != old_signatures.of(old_points[point][1]):
+        elif not same_function(new_signatures, net, old_signatures, old_points[point][1]):
             changed.append((point, "changed"))
     removed_points = sorted(p for p in old_points if p not in new_points)
     report = [f"endpoints: {len(old_points)} before, {len(new_points)} after"]
@@ -359,7 +492,17 @@ def main():
         signature = old_signatures.of(net)
         db_net = database.by_plain_net.get(net)
         if db_net is not None and database.drivers(db_net):
-            reusable.setdefault(signature, db_net)
+            reusable.setdefault(signature, []).append((net, db_net))
+
+    def reuse(net):
+        """A database net of exactly the function of a new netlist's net."""
+        support = new_signatures.support(net)
+        if len(support) > EXHAUSTIVE_LEAVES:
+            return None
+        for old_net, db_net in reusable.get(new_signatures.of(net), []):
+            if same_function(new_signatures, net, old_signatures, old_net):
+                return db_net
+        return None
 
     edits = []
     created_cells = []
@@ -416,11 +559,11 @@ def main():
         sys.exit(f"cone_diff: leaf {net} ({key}) has no database net")
 
     def build(net):
-        signature = new_signatures.of(net)
-        if signature in built:
-            return built[signature]
-        if signature in reusable:
-            db_net = reusable[signature]
+        if net in built:
+            return built[net]
+        reused = reuse(net) if new_signatures.key(net) is None else None
+        if reused is not None:
+            db_net = reused
         elif new_signatures.key(net) is not None:
             db_net = leaf_net(net)
         else:
@@ -438,7 +581,7 @@ def main():
                 edits.append(f"eco_connect {tcl(name)} {input_pin} {tcl(source)}")
                 touched.add(source)
             touched.add(db_net)
-        built[signature] = db_net
+        built[net] = db_net
         return db_net
 
     # New cones, then the changed endpoints moved onto them
@@ -448,6 +591,18 @@ def main():
         if cell is None:
             sys.exit(f"cone_diff: register {base} is not in the database")
         source = build(new_points[(base, pin)][1])
+
+        # Hold buffers right before the pin stay, and take the new cone
+        while True:
+            net = database.pins[cell].get(pin)
+            drivers = database.drivers(net) if net is not None else []
+            if len(drivers) != 1 or drivers[0][0] == "PORT" or len(database.loads(net)) != 1:
+                break
+            driver = drivers[0][0]
+            if not (driver.startswith("hold") and database.cells[driver][0].startswith("BUF")):
+                break
+            cell, pin = driver, "A"
+            report.append(f"hold buffer {driver} kept before {base}/D")
         old_net = database.pins[cell].get(pin)
         if old_net is not None:
             moves.append((cell, pin, old_net, source))
@@ -460,6 +615,13 @@ def main():
     net_pins = {net: list(pins) for net, pins in database.net_pins.items()}
     for cell, pin, old_net, source in moves:
         net_pins[old_net].remove((cell, pin))
+
+    # Nets that the new cones read keep their drivers
+    new_loads = set(built.values())
+    for net in new_loads:
+        if net in net_pins:
+            net_pins[net].append(("PORT", "__eco_load__"))
+    database.ports["__eco_load__"] = ("OUTPUT", None)
     removed_cells = []
     removed_nets = []
     work = [old_net for _, _, old_net, _ in moves]

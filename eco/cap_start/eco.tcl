@@ -66,9 +66,14 @@ proc eco_disconnect {cell pin} {
   [eco_pin $cell $pin] disconnect
 }
 
+# A removed cell's sites are filled again, so that no row has a gap
 proc eco_remove_cell {cell} {
-  odb::dbInst_destroy [[ord::get_db_block] findInst $cell]
+  set inst [[ord::get_db_block] findInst $cell]
+  lassign [$inst getLocation] x y
+  lappend ::eco_holes [list $x $y [[$inst getMaster] getWidth] [$inst getOrient]]
+  odb::dbInst_destroy $inst
 }
+set ::eco_holes {}
 
 proc eco_remove_net {net} {
   odb::dbNet_destroy [[ord::get_db_block] findNet $net]
@@ -130,8 +135,26 @@ proc eco_target {inst} {
 
 set fill_count 0
 set filler_master [$db findMaster $::env(UARU_ECO_FILLER)]
+foreach hole $::eco_holes {
+  lassign $hole hx hy hwidth horient
+  for {set fx $hx} {$fx < $hx + $hwidth} {incr fx $site_width} {
+    set fill_name "eco_cap_start_fill_$fill_count"
+    incr fill_count
+    set fill [odb::dbInst_create $block $filler_master $fill_name]
+    $fill setOrient $horient
+    $fill setLocation $fx $hy
+    $fill setPlacementStatus PLACED
+    dict lappend fillers $hy [list $fx [expr {$fx + $site_width}] $fill_name]
+  }
+}
+dict for {y list} $fillers {
+  dict set fillers $y [lsort -integer -index 0 $list]
+}
+puts "ECO sites of [llength $::eco_holes] removed cells filled"
 set removed_fillers {}
-foreach name [split [string trim [read [open $results/new_cells.txt]]] "\n"] {
+proc eco_place {name} {
+  global fillers row_orient site_width fill_count filler_master removed_fillers
+  set block [ord::get_db_block]
   set inst [$block findInst $name]
   set width [[$inst getMaster] getWidth]
   lassign [eco_target $inst] tx ty
@@ -199,6 +222,66 @@ foreach name [split [string trim [read [open $results/new_cells.txt]]] "\n"] {
           [[$inst getMaster] getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}] \
           [expr {$best_distance / 1000.0}] [llength $names]]
 }
+
+set new_cells [split [string trim [read [open $results/new_cells.txt]]] "\n"]
+foreach name $new_cells {
+  eco_place $name
+}
+
+# A start net that now reaches a new cell more than 20 um from its driver
+# gets a BUFx4 beside the driver for its new loads, so that the longer wire
+# keeps the slew limit.
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set buffer_count 0
+set branches {}
+foreach name $new_cells {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$iterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [lsearch -exact $new_cells [[$driver getInst] getName]] >= 0} {
+      continue
+    }
+    dict lappend branches [$net getName] $iterm
+  }
+}
+dict for {net_name loads} $branches {
+  set net [$block findNet $net_name]
+  set driver [[$net getFirstOutput] getInst]
+  lassign [$driver getLocation] dx dy
+  set far {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] lx ly
+    if {abs($lx - $dx) + abs($ly - $dy) > 20000} {
+      lappend far $iterm
+    }
+  }
+  if {$far eq {}} {
+    continue
+  }
+  set buffer_name "eco_cap_start_buffer_$buffer_count"
+  set buffer [odb::dbInst_create $block $buffer_master $buffer_name]
+  set branch [odb::dbNet_create $block "eco_cap_start_branch_$buffer_count"]
+  incr buffer_count
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  lappend new_cells $buffer_name
+  set out [open $results/touched_nets.txt a]
+  puts $out [$branch getName]
+  close $out
+  puts "ECO buffer $buffer_name on $net_name for [llength $far] new loads"
+  global_connect
+  eco_place $buffer_name
+}
+set out [open $results/new_cells.txt w]
+puts $out [join $new_cells "\n"]
+close $out
 global_connect
 check_placement -verbose
 
