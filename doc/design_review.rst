@@ -350,12 +350,16 @@ and the ECO figures are those of the run record ``runs/eco_cap_start.rst``.
        the flat design, so a structural cone comparison finds thousands
        of changed cones that are equal in function.
      - medium, holds
-     - ``cone_diff.py`` matches registers by name without the suffix and
-       compares cones by 2,048 random vectors with matched leaves, macro
-       and clock-gate inputs included. Sign-off's equivalence check then
-       proves the ECO netlist against the new synthesis.
-     - The structural comparison gave 3,239 changed endpoints, the
-       simulation 15 (run record); sign-off ``equiv`` on the ECO layout.
+     - ``cone_diff.py`` matches registers by name without the suffix,
+       macro and clock-gate inputs included. Two cones are equal if they
+       are equal cell for cell, or if they read the same leaves and their
+       truth tables agree over every leaf value (up to 22 leaves; above
+       that, over 2,048 random vectors). Sign-off's equivalence check
+       then proves the ECO netlist against the new synthesis.
+     - Structure alone gave 3,239 changed endpoints. Random vectors alone
+       gave 14, but missed ``u_apb.command[5]`` and reused nets of other
+       functions, which sign-off's ``equiv`` and ``crossings`` caught on
+       run F1. The exact comparison gives 15 (run F2).
    * - E6
      - Removing every cell without a load would take fillers, taps and
        decaps, and a legalizer with every start cell locked has no free

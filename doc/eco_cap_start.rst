@@ -62,21 +62,28 @@ finished layout first, if it is not there. Each stage writes its database to
 #. Synthesize the patched RTL with the flow's own synthesis settings. The
    netlist is ``files.synth`` of the ECO's sign-off configuration.
 #. Compare each register's and each output's fan-in cone in this netlist
-   with the same cone in release 1.0's synthesized netlist. Cones are
-   compared by structure, from register outputs, ports and macro pins, with
-   registers matched by name. The registers whose cones differ are the
-   changed registers.
+   with the same cone in release 1.0's synthesized netlist, from register
+   outputs, ports and macro pins, with registers matched by name. Two cones
+   are equal if they are equal cell for cell, or if they read the same
+   leaves and have the same truth table (exhaustively up to 22 leaves, by
+   random vectors above). The registers whose cones differ are the changed
+   registers.
 #. In release 1.0's finished database, disconnect the data pin of each
-   changed register, build its cone from the new netlist with cells named
-   ``eco_cap_start_*``, connect the cone's leaves to the nets that the
-   matching registers and ports drive, and remove every cell left without a
-   load.
-#. Place each new cell at the centre of its pins and legalize with every
-   start cell locked, taking filler cells out only where a new cell lands.
+   changed register (or the input of the hold buffers right before it),
+   build its cone from the new netlist with cells named
+   ``eco_cap_start_*``, reuse every database net whose function is exactly
+   one that the cone needs, connect the cone's leaves to the nets that the
+   matching registers and ports drive, and remove every cell of the old
+   cones that is left without a load.
+#. Fill the sites of the removed cells, and place each new cell in filler
+   space nearest the centre of its pins, taking filler cells out only under
+   it. No start cell moves. A start net that now reaches a new cell more
+   than 20 um from its driver gets a buffer for its new loads.
 #. Destroy the wires of each net whose pins changed, route those nets
    globally and in detail, and leave every other wire as it is.
-#. Repair setup, hold and slew on the touched paths with new cells only,
-   then fill, extract, and write the GDS and the views.
+#. Extract, and write the final report, the GDS and the views. Hold
+   buffers of release 1.0 right before a changed register stay in place;
+   other repair of the touched paths is by new cells only.
 
 4 Sign-off
 ==========
