@@ -145,3 +145,59 @@ at 156.87, 70.47 um                     They are now filled
 ``record``: no row for                  the ECO configuration has no recorded figures yet
 ``uaru_dbf_cap_start``
 ======================================= ======================================================
+
+5 Run F2
+========
+
+Run F2 filled the sites of the 32 removed cells, placed the 47 new cells
+and three BUFx4 branch buffers (on ``_052159_``, ``net88`` and
+``_010623_``, each a start net whose new load lay more than 20 um from its
+driver) in filler space (137 fillers taken out under them, 355 one-site fillers
+in the gaps and the holes), with at most 11.7 um from a cell's target, and
+routed the 118 changed nets, the three branches and the net of the pin in
+``access_pins.txt``. Detailed routing on eight threads took 16.8 minutes,
+peak 30.3 GB, with 412, 38, 25, 9, 9 and 0 violations over its iterations,
+and stopped on none.
+
+``signoff run signoff/uaru_dbf_cap_start.toml --record`` printed:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 137 s
+   PASS  equiv        6 of 6 items passed, 153 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS uaru_dbf_cap_start: 30 passed; not applicable: antenna, levels, faults, record
+
+Figures before (run R2) and after (run F2):
+
+================================== ====================== ======================
+Figure                             R2                     F2
+================================== ====================== ======================
+cells added / removed / moved      --                     50 / 32 / 0
+cells resized                      --                     0
+nets rerouted                      --                     163
+setup slack, worst (ps)            +18.0                  +18.0
+hold slack, worst (ps)             +3.1                   +3.2
+clk_bs, clk_d2, clk_d4, SS (ps)    345.6, 362.7, 392.2    345.6, 362.7, 392.2
+clk_d4_out, SS (ps)                342.5                  342.5
+clk_bs, clk_d2, clk_d4, FF (ps)    234.7, 237.6, 261.5    234.7, 237.6, 261.5
+clk_d4_out, FF (ps)                220.3                  220.3
+worst crossing pair, SS (ps)       52.4                   52.7
+cross-ratio spread, SS / FF (ps)   54.0 / 35.3            54.0 / 35.3
+shift-mode pairs, SS / FF (ps)     59.6 / 43.5            59.1 / 43.4
+Liberty clk_d4_out, SS / FF (ps)   311.2 / 202.7          311.2 / 202.7
+================================== ====================== ======================
+
+Own checks on run F2's layout: clock table at SS and FF (pass), shift-mode
+pairs (pass), scan shift through the 16 chains (pass), four-state reset of
+the netlist (pass), Vt share 9.82% (pass), abstract check at SS and FF on
+the rebuilt views (pass), latency comparison on 10,563 pins (pass). The
+floorplan and scan check fails on two items, "plain flops" and "chain
+file", both for the new register ``u_apb.command[7]``, which is a plain
+flop on no chain. That miss stands in ``signoff/pending``.
+
+Not checked: ``make bad-inputs``, ``ir-block`` and ``grid-trial`` on the
+ECO layout; the flow's own final report reads -26.1 ps of clk_d4 hold at
+the fast corner with both corners loaded, which sign-off, one corner at a
+time, does not show; the release run of release 1.1 from a fresh clone.

@@ -14,7 +14,11 @@ through the clock tree and global route, C2 and C3 continue P7 through
 detailed routing (C2 stopped with 12 markers, slack from global routing)
 and, for C3, fill, extraction and GDS; C4 continues P8 to GDS and through
 the timing ECO and fix-up; R1 (release 1.0) is ``make signoff`` of the
-commit named from a fresh clone without a stop (``runs/release.rst``). C3's, C4's and C5's clk_bs slack and hold are
+commit named from a fresh clone without a stop (``runs/release.rst``), and
+R2 the same rebuild in a clone of the commit named. F1 and F2 are the
+capture start ECO of release 1.1 on R2's layout (``make
+cap-start-layout`` with the ECO scripts of the commit named, RTL of the
+patched copy; ``runs/eco_cap_start.rst``), with sign-off's slack. C3's, C4's and C5's clk_bs slack and hold are
 ``signoff``'s, the worst over both modes and all corners (hold: shift mode,
 FF), its other slack the flow's report on the extracted parasitics, and
 its DRC count the sign-off deck's on its sample of windows. Slack is setup at the slow corner
@@ -62,4 +66,7 @@ G0-4 7cd783f  7     grid       --           --           --         --     --   
 C6a  7cd783f  7     det. rt.   --           --           --         --     0      --     --     --
 C6   7cd783f  7     GDS, ECO   +18.0        0            --         +3.1   0      0      67,568 54.4%
 R1   b62295a  7     GDS, ECO   +18.0        0            --         +3.1   0      0      67,568 54.4%
+R2   2cca203  7     GDS, ECO   +18.0        0            --         +3.1   0      0      67,568 54.4%
+F1   1de3455  7     func. ECO  -5839.7      -6,725       --         +2.6   0      0      --     --
+F2   bad7495  7     func. ECO  +18.0        0            --         +3.2   0      0      --     --
 ==== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========

@@ -19,30 +19,40 @@ west edge, beam outputs on the east edge, APB on the north.
 
 ## Status
 
-Release 1.0 is commit b62295a. From a fresh clone of that commit with an
-empty `build/`, `make signoff` ran without a stop: synthesis, floorplan,
-placement, scan, clock tree, routing, fill, GDS, both timing ECO rounds,
-`make views`, `signoff run signoff/uaru_dbf.toml` and `make final-checks`
-(run R1, `runs/release.rst`). Its sign-off run printed
+Figures below are from commit 5a52d4b and the runs named with them.
 
-    SIGNOFF PASS uaru_dbf: 30 passed; not applicable: frozen, antenna, levels, faults
+Release 1.0 is commit b62295a (run R1, `runs/release.rst`). Run R2 rebuilt
+it from an empty `build/` with `make signoff` of commit 2cca203: SIGNOFF PASS
+(30 passed; not applicable: frozen, antenna, levels, faults) with the record
+check against `runs/signoff.csv` passing, and every figure equal to R1's.
+The release 1.0 sign-off files have since been split
+(`signoff/uaru_dbf.layout.toml` holds its design and layout files) without
+a change of content; `signoff run signoff/uaru_dbf.toml` with the split files
+was not run again.
 
-in both modes (func, shift) at SS, TT and FF, with the record check equal
-to `runs/signoff.csv` (figures of run C6) and the rebuilt check passing on
-the committed LEF and Liberty. `signoff run signoff/uaru_dbf.toml
---release` on the same build also printed SIGNOFF PASS (exit 0). `signoff/pending` is
-empty.
+Release 1.1 adds the capture start by register write (CAP_CTRL bit 1,
+interface description, section 5.5.1) as a functional ECO on release 1.0's
+finished layout (`eco/cap_start/`, `doc/eco_cap_start.rst`, runs F1 and F2
+in `runs/eco_cap_start.rst`). On run F2's layout `signoff run
+signoff/uaru_dbf_cap_start.toml --record` printed
+
+    SIGNOFF PASS uaru_dbf_cap_start: 30 passed; not applicable: antenna, levels, faults, record
+
+with `frozen` passing (ports, pins, outline, placement, clock tree) and the
+ECO's goals met. Release 1.1 is not signed off: the floorplan and scan
+check misses on the ECO layout, because the new register
+`u_apb.command[7]` is on no scan chain (`signoff/pending`), and the release
+run from a fresh clone of the release commit (`make cap-start`, then
+`signoff run ... --release`) has not been made.
 
 Closed: the specification, interface, review and integration documents;
-the reference model and bench; the frozen RTL (commit d1562c0, one change
-since in 7cd783f for a failing test); constraints for both modes with
-clk_d2 and clk_d4 at their divider registers; the flow from RTL to GDS with
-the timing ECO; the clock table within every cap at SS and FF; the clock-pin
-slew at TT (50.9 ps against 60); the block's own IR share (0.91% VDD, 0.50%
-VSS against 1%); scan with `scan_out` held low in functional mode; the
-hand-off views and their check; release 1.0.
+the reference model and bench; the frozen release 1.0 RTL, flow and
+constraints; release 1.0; the clock definitions of the insertion figures
+(specification, section 6.1; integration notes, section 3); the shift-pair
+check on active edges; CI in 584 s.
 
-Open: no target. The known weaknesses below stand.
+Open: release 1.1's scan miss and its fresh-clone release run; the known
+weaknesses below.
 
 ## Targets and results
 
@@ -77,7 +87,7 @@ clk_d4_out arc is 311.2 / 240.6 / 202.7 ps at SS / TT / FF.
 | Skew within domains, SS / FF | 80 ps | at most 33.2 ps SS, 40.7 ps FF | `make clock-table-ss/-ff` |
 | Skew at crossing pairs, SS / FF | 80 ps | at most 52.4 ps SS, 40.2 ps FF | `make clock-table-ss/-ff` |
 | Cross-ratio arrival spread, SS / FF | 80 ps | 54.0 ps SS, 35.3 ps FF | `make clock-table-ss/-ff` |
-| Shift-mode pair skew, SS / FF | 80 ps | 56.1 ps at both | `make shift-pairs-ss/-ff` |
+| Shift-mode pair skew, SS / FF | 80 ps | 59.6 / 43.5 ps on active edges (run R2; 56.1 ps at both with the old check) | `make shift-pairs-ss/-ff` |
 | Clock table against sign-off's latencies | within 1 ps | 0.000 ps on 10,562 registers, SS and FF, both clock definitions | `make latency-compare` |
 | Outline | fixed at RTL freeze | die 254.016 x 170.640 um = 43,345 um2 | `signoff` goal die_area_um2 |
 | Utilization | 53% at the start | 54.4% finished | `signoff` placement |
@@ -88,6 +98,35 @@ clk_d4_out arc is 311.2 / 240.6 / 202.7 ps at SS / TT / FF.
 | Routing and DRC | no violations | 0 router violations, 0 DRC violations (deck on the tool's sample of windows) | `signoff` routing and drc |
 | Abstract | model agrees with the routed block | within 0.2 ps at SS and FF (5 ps allowed); clk_d4_out 311.2 / 240.6 / 202.7 ps at SS / TT / FF | `make abstract-check`, `abstract-check-tt` |
 
+## Release 1.1
+
+`make cap-start` builds release 1.0's layout if it is missing, applies the
+RTL and bench patches to a copy (`make cap-start-src`), synthesizes it,
+finds the changed cones (`eco/cap_start/cone_diff.py`), edits the finished
+database, places the new cells in filler space, routes only the changed
+nets (`eco/cap_start/eco.tcl`), writes the views (`make cap-start-views`,
+committed in `views/cap_start/`), runs `signoff` on
+`signoff/uaru_dbf_cap_start.toml` and the own checks. Figures are from run
+F2 (commit bad7495 scripts, layout of run R2).
+
+| Target | Bound | Run F2 | Source |
+|---|---|---|---|
+| Cells added | at most 55 (47 synthesized, 8 for repair) | 50 (47 and 3 branch buffers) | `signoff` goals |
+| Nets rerouted | at most 236 | 163 | `signoff` goals |
+| Cells moved | 0 | 0 (32 removed, 0 resized) | `signoff` frozen |
+| Setup, hold, both modes, all corners | no negative slack | +18.0 ps, +3.2 ps | `signoff` slack |
+| Router violations, DRC | none | 0, 0 | `signoff` routing, drc |
+| Clock table SS, insertion | 350 / 420 ps, within 2 ps of R1 | 345.6, 362.7, 392.2, 342.5 ps (equal to R1) | `make clock-table-ss` |
+| Clock table FF, insertion | as above | 234.7, 237.6, 261.5, 220.3 ps (equal to R1) | `make clock-table-ff` |
+| Skews and crossings, SS / FF | 80 ps, within 2 ps of R1 | at most 52.7 / 40.7 ps | `make clock-table-ss/-ff` |
+| Shift-mode pairs, SS / FF | 80 ps | 59.1 / 43.4 ps | `make shift-pairs-ss/-ff` |
+| Scan shift, four-state reset, Vt share | pass | pass, pass, 9.82% | own checks |
+| Floorplan and scan check | pass | miss: one plain flop off the chains | `flow/check_floorplan.py` |
+| Bench, coverage, mutants on the patched RTL | pass | 12 runs pass, lines 100%, mutants 30/30, control 19/20 | `signoff` |
+
+The ECO's cells moved, added and nets rerouted are sign-off's `frozen`
+figures against release 1.0's finished database.
+
 ## Known weaknesses
 
 - The clk_bs tree meets its cap with 4.4 ps to spare at SS (run C6), less
@@ -97,13 +136,25 @@ clk_d4_out arc is 311.2 / 240.6 / 202.7 ps at SS / TT / FF.
   rail from a strap (`runs/ir_share.rst`).
 - The ECO's timing repair sees split clock leaves without wire on their
   new nets; the next round and sign-off read them extracted.
-- `make shift-pairs-ss` and `-ff` give the same largest skew, 56.1 ps, on
-  the same pair at both corners on runs C6 and R1 (C5: 62.6 and 52.6 ps):
-  the falling-edge write-data register `u_wt1.sram_wdata[75]` into weight
-  table 1's SRAM. Why it does not move with the corner is not explained.
-- The ECO routes every wire again from its guide (about 25 minutes a
-  round), because routing only the changed nets stopped with DRT-1231
-  twice.
+- The shift-pair check took the later of each clock pin's rise and fall
+  latencies, which gave 56.1 ps at SS and FF on the falling-edge pair
+  `u_wt1.sram_wdata[75]` into weight table 1's SRAM: 39.8 ps of wire, equal
+  at both corners on one SPEF, and cell parts that differed by 0.4 ps the
+  other way. On active edges it gives 59.6 ps at SS and 43.5 ps at FF on
+  R2's layout.
+- Release 1.1's new register `u_apb.command[7]` is a plain flop on no scan
+  chain, so the floorplan and scan check misses on the ECO layout.
+- The ECO's cone comparison is exhaustive up to 22 leaves and by random
+  vectors above; sign-off's equivalence check proved run F2's netlist.
+- The ECO's detailed routing needs about 30 GB and stopped once with
+  DRT-1231 on a net it had not touched; the net of the named pin is now
+  routed again from the start (`eco/cap_start/access_pins.txt`).
+- The flow's own final report of the ECO layout reads -26.1 ps of hold on
+  clk_d4 at the fast corner with both corners loaded; sign-off, one corner
+  at a time, gives +3.2 ps.
+- Release 1.0's timing ECO routes every wire again from its guide (about
+  25 minutes a round), because routing only the changed nets stopped with
+  DRT-1231 twice.
 - One mutant survives (number 105 in run R1, 106 in earlier runs;
   `rtl/dbf_captrig.sv` line 32). It
   changes the value that the capture-start timer cycles through while idle,
@@ -172,6 +223,10 @@ changes of commit 16159ac, against 958 s for the previous CI on commit
 | `make bump-sources`, `make mesh-sources` | write the IR feed points (`signoff/uaru_dbf.power.toml` and `uaru_dbf.power_mesh.toml`, generated) |
 | `make grid-trial GRID_PDN=... GRID_VARIANT=...` | the finished layout with its supply grid built again from another script, and the block-only IR run on it |
 | `make runs/route.png` | the layout picture |
+| `make cap-start` | release 1.1: the capture start ECO on release 1.0's layout, its views, `signoff` and own checks |
+| `make cap-start-src`, `make cap-start-bench` | the patched RTL and bench copy in `build/eco_cap_start/src`, and its bench through `signoff` |
+| `make cap-start-layout` | the ECO alone, as layout variant `cap_start` |
+| `make cap-start-frozen-commit`, `make cap-start-views-commit` | renew the ECO's frozen table and its committed LEF and Liberty (generated) |
 
 A full `make signoff` takes about three hours on this machine: detailed
 routing about 23 minutes at twelve threads and 27 GB, and each ECO round
