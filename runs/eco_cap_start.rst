@@ -169,6 +169,10 @@ and stopped on none.
    N/A   record       15 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS uaru_dbf_cap_start: 30 passed; not applicable: antenna, levels, faults, record
 
+``signoff run signoff/uaru_dbf_cap_start.toml --release`` on the same
+build then printed ``SIGNOFF PASS uaru_dbf_cap_start: 31 passed``, with the
+record check passing 17 of 17 items (exit 0).
+
 Figures before (run R2) and after (run F2):
 
 ================================== ====================== ======================

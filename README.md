@@ -39,7 +39,9 @@ signoff/uaru_dbf_cap_start.toml --record` printed
     SIGNOFF PASS uaru_dbf_cap_start: 30 passed; not applicable: antenna, levels, faults, record
 
 with `frozen` passing (ports, pins, outline, placement, clock tree) and the
-ECO's goals met. Release 1.1 is not signed off: the floorplan and scan
+ECO's goals met. `signoff run signoff/uaru_dbf_cap_start.toml --release` on
+the same build then printed SIGNOFF PASS (31 passed, the record check 17 of
+17 against the figures just written; exit 0). Release 1.1 is not signed off: the floorplan and scan
 check misses on the ECO layout, because the new register
 `u_apb.command[7]` is on no scan chain (`signoff/pending`), and the release
 run from a fresh clone of the release commit (`make cap-start`, then
