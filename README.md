@@ -51,7 +51,7 @@ Closed: the specification, interface, review and integration documents;
 the reference model and bench; the frozen release 1.0 RTL, flow and
 constraints; release 1.0; the clock definitions of the insertion figures
 (specification, section 6.1; integration notes, section 3); the shift-pair
-check on active edges; CI in 584 s.
+check on active edges; CI in 485 s (commit 334912b).
 
 Open: release 1.1's scan miss and its fresh-clone release run; the known
 weaknesses below.
@@ -200,9 +200,10 @@ added in placement are joined only after detailed placement. Whether placed cell
 cells reach their supplies is left to `make signoff`. So is the release 1.0
 bench on the frozen RTL (`make bench`), which CI no longer runs; the
 release 1.1 bench holds every release 1.0 run. `.ci/run` (fresh clone,
-empty `HOME`, empty `build/`) took 584 s on commit 8e78fa9 with the CI
-changes of commit 16159ac, against 958 s for the previous CI on commit
-26b1da2, both beside a place-and-route run.
+empty `HOME`, empty `build/`) passed in 485 s on commit 334912b, beside
+a sign-off run. During its development it took 584 s on commit 8e78fa9
+with the CI changes of commit 16159ac, against 958 s for the previous CI
+on commit 26b1da2, both beside a place-and-route run.
 
 | Command | What it does |
 |---|---|
