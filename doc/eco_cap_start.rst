@@ -75,10 +75,19 @@ finished layout first, if it is not there. Each stage writes its database to
    one that the cone needs, connect the cone's leaves to the nets that the
    matching registers and ports drive, and remove every cell of the old
    cones that is left without a load.
+#. Give each new register its scan twin (SDFHx1 for the synthesized
+   DFFHQNx1), as release 1.0's scan insertion gives every register off the
+   divider's early tap.
 #. Fill the sites of the removed cells, and place each new cell in filler
    space nearest the centre of its pins, taking filler cells out only under
    it. No start cell moves. A start net that now reaches a new cell more
    than 20 um from its driver gets a buffer for its new loads.
+#. Join each new scan register to a chain: between two neighbours A and B
+   of a chain in its own clock domain and shift edge, at the link whose
+   detour is shortest. A's scan connection ends on the new SI, the new QN
+   reaches B's SI, and SE comes from B's SE net. The layout's chain file is
+   written again with the new register in its place and its chain one
+   longer, so the chains stay balanced within one flop.
 #. Destroy the wires of each net whose pins changed, route those nets
    globally and in detail, and leave every other wire as it is.
 #. Extract, and write the final report, the GDS and the views. Hold
@@ -93,8 +102,9 @@ release 1.0 settings, points the design at the patched copy, and names the
 ECO's own synthesized netlist and layout. Its ``[frozen]`` table starts from
 release 1.0's finished database and keeps ports, pins, outline, placement and
 clock tree. Its ``except`` list names only the cells that the ECO adds and
-removes. The ECO's own goals are bounds on cells added and nets rerouted,
-set from the patch's synthesized size before the run, and no cell moved.
+removes; the new register is also its only new clock sink. The ECO's own
+goals are bounds on cells added and nets rerouted, set from the patch's
+synthesized size before the run, and no cell moved.
 
 The own checks of release 1.0 run on the ECO layout: the clock table at SS
 and FF (each figure within its cap and within 2 ps of run R1), shift-mode

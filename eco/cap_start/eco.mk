@@ -81,6 +81,7 @@ cap-start-layout: layout cap-start-synth
 	$(ORFS_BUILT) FLOW_VARIANT=cap_start NUM_CORES=$(CAP_START_CORES) \
 	  UARU_ECO_SPEF=$(FINAL).spef UARU_ECO_FILLER=$(CAP_START_FILLER) \
 	  UARU_ECO_ACCESS_PINS=$(CURDIR)/$(CAP_START)/access_pins.txt \
+	  UARU_ECO_SCAN_COMMON=$(CURDIR)/flow/scripts/scan_common.tcl \
 	  RUN_SCRIPT=$(CURDIR)/$(CAP_START)/eco.tcl RUN_LOG_NAME_STEM=6_0_cap_start run
 	$(ORFS_BUILT) FLOW_VARIANT=cap_start do-6_report do-gds
 

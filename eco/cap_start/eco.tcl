@@ -83,6 +83,41 @@ source $results/edits.tcl
 global_connect
 
 # ============================================================================
+# Scan twins of new registers
+# ============================================================================
+
+# Each new plain register takes its scan twin, as release 1.0's scan_swap.tcl
+# gives every register off the early tap, before it is placed (the twin is
+# wider). It joins a chain once placed (eco_scan_join below).
+source $::env(UARU_ECO_SCAN_COMMON)
+set scan_new {}
+foreach name [split [string trim [read [open $results/new_cells.txt]]] "\n"] {
+  set inst [$block findInst $name]
+  set master [[$inst getMaster] getName]
+  set twin [scan_twin $master]
+  if {$twin eq {}} {
+    continue
+  }
+  lassign $twin twin_master has_q
+  if {$has_q} {
+    utl::error FLW 987 "eco.tcl: new register $name ($master) has a Q output, which needs an inverter after its twin"
+  }
+  set nets {}
+  foreach pin {CLK D QN} {
+    dict set nets $pin [[scan_iterm $inst $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set flop [odb::dbInst_create $block [scan_find_master $twin_master] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [scan_iterm $flop $pin] connect $net
+    }
+  }
+  lappend scan_new $name
+  puts "ECO scan twin $name: $master -> $twin_master"
+}
+
+# ============================================================================
 # Placement in filler space
 # ============================================================================
 
@@ -284,6 +319,107 @@ puts $out [join $new_cells "\n"]
 close $out
 global_connect
 check_placement -verbose
+
+# ============================================================================
+# Scan chain links of new registers
+# ============================================================================
+
+# A placed new scan register goes between two neighbours A and B of a chain
+# in its own clock domain and shift edge, at the link A -> B that its
+# detour lengthens least: B's SI net now ends on the new SI, and the new QN
+# net reaches B's SI. SE comes from B's SE net. The chain file of this
+# layout is written again with the new flop in its place.
+proc eco_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_distance {first second} {
+  lassign [eco_center $first] x1 y1
+  lassign [eco_center $second] x2 y2
+  return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+# Chain file as lines of fields, the instance names kept as written
+set chains_path $results/scan_chains.txt
+set chain_lines {}
+foreach line [split [string trimright [read [open $chains_path]] "\n"] "\n"] {
+  lappend chain_lines $line
+}
+
+foreach name $scan_new {
+  set flop [$block findInst $name]
+  lassign [scan_clock_domain $flop] key falling
+  set edge [expr {$falling ? "fall" : "rise"}]
+  set best {}
+  set best_cost -1
+  set count [llength $chain_lines]
+  for {set i 0} {$i + 1 < $count} {incr i} {
+    set first [regexp -all -inline {\S+} [lindex $chain_lines $i]]
+    set second [regexp -all -inline {\S+} [lindex $chain_lines [expr {$i + 1}]]]
+    if {[lindex $first 0] ne "flop" || [lindex $second 0] ne "flop"} {
+      continue
+    }
+    if {[lindex $first 3] ne $edge || [lindex $second 3] ne $edge ||
+        [lindex $first 4] ne $key || [lindex $second 4] ne $key} {
+      continue
+    }
+    set a [$block findInst [lindex $first 1]]
+    set b [$block findInst [lindex $second 1]]
+    if {$a eq "NULL" || $b eq "NULL"} {
+      utl::error FLW 988 "eco.tcl: chain file names [lindex $first 1] or [lindex $second 1], which the database lacks"
+    }
+    set cost [expr {[eco_distance $a $flop] + [eco_distance $flop $b] - [eco_distance $a $b]}]
+    if {$best_cost < 0 || $cost < $best_cost} {
+      set best_cost $cost
+      set best [list $i $a $b]
+    }
+  }
+  if {$best eq {}} {
+    utl::error FLW 989 "eco.tcl: no chain link in domain $key ($edge) for $name"
+  }
+  lassign $best index a b
+
+  # The link: A's shift path now ends on the new SI, the new QN feeds B
+  set b_si [scan_iterm $b SI]
+  set link [$b_si getNet]
+  set qn [[scan_iterm $flop QN] getNet]
+  if {$qn eq "NULL"} {
+    set qn [odb::dbNet_create $block ${name}_scan_qn]
+    [scan_iterm $flop QN] connect $qn
+  }
+  set se [[scan_iterm $b SE] getNet]
+  $b_si disconnect
+  [scan_iterm $flop SI] connect $link
+  $b_si connect $qn
+  [scan_iterm $flop SE] connect $se
+  set out [open $results/touched_nets.txt a]
+  puts $out [join [list [$link getName] [$qn getName] [$se getName]] "\n"]
+  close $out
+  puts [format "ECO scan join %s between %s and %s (%s %s), %.1f um more chain wire" $name \
+          [$a getName] [$b getName] $key $edge [expr {$best_cost / 1000.0}]]
+
+  # The chain file: the flop after A, its chain one longer
+  set chain_lines [linsert $chain_lines [expr {$index + 1}] \
+                     "  flop $name [[$flop getMaster] getName] $edge $key -"]
+  for {set h $index} {$h >= 0} {incr h -1} {
+    if {[string match "chain *" [lindex $chain_lines $h]]} {
+      break
+    }
+  }
+  set header [lindex $chain_lines $h]
+  if {![regexp {^(chain .* flops )(\d+)( lockups \d+ invert )([01])( .*)$} $header -> head flops middle invert tail]} {
+    utl::error FLW 990 "eco.tcl: unreadable chain header: $header"
+  }
+  incr flops
+  lset chain_lines $h "$head$flops$middle[expr {$flops % 2}]$tail"
+}
+if {$scan_new ne {}} {
+  set out [open $chains_path w]
+  puts $out "# scan_chains.txt, written by flow/scripts/scan_stitch.tcl; [llength $scan_new] ECO register(s) joined by eco/cap_start/eco.tcl"
+  puts $out [join [lrange $chain_lines 1 end] "\n"]
+  close $out
+}
 
 set out [open $results/removed_fillers.txt w]
 puts $out [join $removed_fillers "\n"]
