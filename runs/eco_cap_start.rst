@@ -1,12 +1,12 @@
 ..
    ==========================================================================
    eco_cap_start.rst
-   Runs F1 and F2: the capture start ECO on release 1.0's layout
+   Runs F1, F2 and F3: the capture start ECO on release 1.0's layout
    ==========================================================================
 
-==============================================
-Run record: capture start ECO (runs F1 and F2)
-==============================================
+=====================================================
+Run record: capture start ECO (runs F1, F2 and F3)
+=====================================================
 
 1 What was run
 ==============
@@ -18,9 +18,9 @@ record check passing, and every figure equals run R1's: setup +18.0 ps,
 hold +3.1 ps, power 56.0 mW, 67,568 placed cells, the same clock table
 (clk_bs 345.6, clk_d4_out 342.5 ps at SS; 234.7 and 220.3 ps at FF).
 
-Runs F1 and F2 are ``make cap-start-layout`` on R2's finished layout
-(``build/flow/results/asap7/uaru_dbf/eco``), F1 at commit 1de3455 and F2
-at commit bad7495. Each copies and
+Runs F1, F2 and F3 are ``make cap-start-layout`` on R2's finished layout
+(``build/flow/results/asap7/uaru_dbf/eco``), F1 at commit 1de3455, F2
+at commit bad7495 and F3 at commit 11eedec. Each copies and
 patches the sources, synthesizes the patched RTL with the flow's settings,
 compares the two synthesized netlists cone by cone, applies the edits to
 the finished database, places the new cells in filler space, routes the
@@ -205,3 +205,91 @@ Not checked: ``make bad-inputs``, ``ir-block`` and ``grid-trial`` on the
 ECO layout; the flow's own final report reads -26.1 ps of clk_d4 hold at
 the fast corner with both corners loaded, which sign-off, one corner at a
 time, does not show; the release run of release 1.1 from a fresh clone.
+
+6 Run F3: the new register on a scan chain
+==========================================
+
+Run F2 left the new register ``u_apb.command[7]`` a plain DFFHQNx1 on no
+chain, so the floorplan and scan check failed "plain flops" and "chain
+file" on its layout. Run F3 (``eco/cap_start/eco.tcl`` of commit 11eedec)
+makes the same logic edits, then gives the new register its scan twin
+SDFHx1 before placement, and after placement puts it on the chain link in
+its own domain (pclk, rising edge) whose detour is shortest. The ECO log:
+
+.. code-block:: text
+
+   ECO scan twin u_apb.command\[7\]$_DFF_P_: DFFHQNx1_ASAP7_75t_L -> SDFHx1_ASAP7_75t_L
+   ECO place u_apb.command\[7\]$_DFF_P_ (SDFHx1_ASAP7_75t_L) at 160.056 89.370, 1.6 um from its target, 2 fillers out
+   ECO scan join u_apb.command\[7\]$_DFF_P_ between u_apb.stage\[2\]\[22\]$_SDFFCE_PN0P_ and u_apb.u_sync_cap.q\[2\]$_DFF_P_ (port:pclk rise), 0.0 um more chain wire
+   ECO nets to route again: 125
+
+The register now sits between ``u_apb.stage[2][22]`` and
+``u_apb.u_sync_cap.q[2]`` (the second stage of a synchronizer, so no chain
+ends on a first stage) on chain 10, which grows to 659 flops; the other 15
+chains keep 658. The link net ``_000700_``, the new QN net and the SE net
+``net5311`` (12 loads) joined the nets routed again. The other edits,
+placements and branch buffers are run F2's. Detailed routing on eight
+threads took 18.7 minutes, peak 30.3 GB, with 435, 38, 30, 8, 8 and 0
+violations over its iterations.
+
+``signoff run signoff/uaru_dbf_cap_start.toml --record`` (six cores) on run
+F3 printed:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 187 s
+   PASS  equiv        6 of 6 items passed, 244 s
+   PASS  goals        6 of 6 items passed, 0 s
+   N/A   record       15 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS uaru_dbf_cap_start: 30 passed; not applicable: antenna, levels, faults, record
+
+Its figures replace run F2's in ``runs/signoff.csv``: timed endpoints
+44,950 (F2: 44,948, the new SE and SI pins), cell area 9,856.18 um2
+(9,856.11), wire 403,081 um (403,088), setup +18.1 ps, hold +3.05 ps.
+
+================================== ====================== ======================
+Figure                             F2                     F3
+================================== ====================== ======================
+cells added / removed / moved      50 / 32 / 0            50 / 32 / 0
+cells resized                      0                      0
+nets rerouted                      163                    169
+setup slack, worst (ps)            +18.0                  +18.1
+hold slack, worst (ps)             +3.2                   +3.1
+clk_bs, clk_d2, clk_d4, SS (ps)    345.6, 362.7, 392.2    345.8, 363.3, 392.8
+clk_d4_out, SS (ps)                342.5                  343.1
+clk_bs, clk_d2, clk_d4, FF (ps)    234.7, 237.6, 261.5    234.7, 237.9, 261.8
+clk_d4_out, FF (ps)                220.3                  220.6
+worst crossing pair, SS / FF (ps)  52.7 / 40.7            53.2 / 40.7
+cross-ratio spread, SS / FF (ps)   54.0 / 35.3            54.6 / 35.6
+shift-mode pairs, SS / FF (ps)     59.1 / 43.4            59.8 / 43.6
+abstract clk_d4_out, SS / FF (ps)  311.2 / 202.7          311.8 / 203.0
+================================== ====================== ======================
+
+The clock figures of F3 lie 0.2 to 0.6 ps above R1's at SS and 0 to 0.3 ps
+at FF, within the 2 ps that the ECO allows. The shift is the same at every
+sink of a tree, so it sits at the common root. A count of each clock net's
+wire segments in R2's, F2's and F3's databases shows that the detailed
+router rewired the root nets ``clk_bs_root``, ``clk_bs_tree``,
+``clk_bs_fall_tree`` and ``clk_bs_trunk_0`` in both ECO runs (and
+``u_clkgen.div_clk`` in F3), besides the leaf of the new sink: it rips up
+and reroutes neighbours of the changed nets, clock wires included. In F2
+the new root wiring happened to give the same delays; in F3 it adds
+0.6 ps at SS. No clock cell or connection changed (``frozen`` clock_tree
+passes).
+
+Own checks on run F3's layout (``make`` with ``LAYOUT_VARIANT=cap_start``,
+``VIEWS=build/views_cap_start`` and the ECO's sign-off folder): floorplan
+and scan check (pass: 10,529 scan flops, 31 plain on the early tap, 16
+chains traced, every flop on a chain, 658 to 659 flops, chain file agrees),
+scan shift through the 16 chains (pass), four-state reset of the netlist
+(pass), Vt share 9.82% (pass), clock table at SS and FF (pass), shift-mode
+pairs at SS and FF (pass), abstract check at SS and FF on the rebuilt views
+(pass, within 0.2 ps), latency comparison on 10,563 pins at SS and FF in
+both clock definitions (pass, worst 0.001 ps). The views of
+``make cap-start-views`` on F3 replace F2's in ``views/cap_start/``; the LEF
+is unchanged, and the Liberty files differ in area (+0.07 um2) and in
+timing values by up to about 0.6 ps.
+
+Not checked on run F3: ``make bad-inputs``, ``ir-block`` and
+``grid-trial`` on the ECO layout; ``signoff run ... --release`` on this
+build (the release run is made from a fresh clone).

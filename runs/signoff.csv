@@ -16,16 +16,16 @@ uaru_dbf,timed_endpoints,44946
 uaru_dbf,wire_length_um,402375
 uaru_dbf_cap_start,bench_out_pairs_per_d4_cycle,1
 uaru_dbf_cap_start,bench_switch_latency_cycles,4
-uaru_dbf_cap_start,cell_area_um2,9856.11
+uaru_dbf_cap_start,cell_area_um2,9856.18
 uaru_dbf_cap_start,core_area_um2,41529.4
 uaru_dbf_cap_start,die_area_um2,43345.3
 uaru_dbf_cap_start,excepted_endpoints,2874
 uaru_dbf_cap_start,exceptions,16
-uaru_dbf_cap_start,hold_slack_ns,0.003213
+uaru_dbf_cap_start,hold_slack_ns,0.003051
 uaru_dbf_cap_start,max_delays_ns,0.833
 uaru_dbf_cap_start,period_ns,0.833333
 uaru_dbf_cap_start,power_mw,56.0373
-uaru_dbf_cap_start,setup_slack_ns,0.018037
+uaru_dbf_cap_start,setup_slack_ns,0.018084
 uaru_dbf_cap_start,synth_cells,59380
-uaru_dbf_cap_start,timed_endpoints,44948
-uaru_dbf_cap_start,wire_length_um,403088
+uaru_dbf_cap_start,timed_endpoints,44950
+uaru_dbf_cap_start,wire_length_um,403081

@@ -19,7 +19,7 @@ west edge, beam outputs on the east edge, APB on the north.
 
 ## Status
 
-Figures below are from commit 5a52d4b and the runs named with them.
+Figures below are from commit 11eedec and the runs named with them.
 
 Release 1.0 is commit b62295a (run R1, `runs/release.rst`). Run R2 rebuilt
 it from an empty `build/` with `make signoff` of commit 2cca203: SIGNOFF PASS
@@ -28,33 +28,32 @@ check against `runs/signoff.csv` passing, and every figure equal to R1's.
 The release 1.0 sign-off files have since been split
 (`signoff/uaru_dbf.layout.toml` holds its design and layout files) without
 a change of content; `signoff run signoff/uaru_dbf.toml` with the split files
-was not run again.
+was not run again yet.
 
 Release 1.1 adds the capture start by register write (CAP_CTRL bit 1,
 interface description, section 5.5.1) as a functional ECO on release 1.0's
-finished layout (`eco/cap_start/`, `doc/eco_cap_start.rst`, runs F1 and F2
-in `runs/eco_cap_start.rst`). On run F2's layout `signoff run
-signoff/uaru_dbf_cap_start.toml --record` printed
+finished layout (`eco/cap_start/`, `doc/eco_cap_start.rst`, runs F1 to F3
+in `runs/eco_cap_start.rst`). Run F3 (ECO scripts of commit 11eedec) also
+puts the new register `u_apb.command[7]` on scan chain 10. On its layout
+`signoff run signoff/uaru_dbf_cap_start.toml --record` printed
 
     SIGNOFF PASS uaru_dbf_cap_start: 30 passed; not applicable: antenna, levels, faults, record
 
 with `frozen` passing (ports, pins, outline, placement, clock tree) and the
-ECO's goals met. `signoff run signoff/uaru_dbf_cap_start.toml --release` on
-the same build then printed SIGNOFF PASS (31 passed, the record check 17 of
-17 against the figures just written; exit 0). Release 1.1 is not signed off: the floorplan and scan
-check misses on the ECO layout, because the new register
-`u_apb.command[7]` is on no scan chain (`signoff/pending`), and the release
-run from a fresh clone of the release commit (`make cap-start`, then
-`signoff run ... --release`) has not been made.
+ECO's goals met, and every own check passed on the ECO layout. Release 1.1
+is not signed off yet: the release run from a fresh clone of the release
+commit (`make cap-start`, then `signoff run ... --release`) has not been
+made on run F3's scripts. Run F2's build (no scan join) passed `--release`
+(31 passed, record 17 of 17).
 
 Closed: the specification, interface, review and integration documents;
 the reference model and bench; the frozen release 1.0 RTL, flow and
 constraints; release 1.0; the clock definitions of the insertion figures
 (specification, section 6.1; integration notes, section 3); the shift-pair
-check on active edges; CI in 485 s (commit 334912b).
+check on active edges; CI in 485 s (commit 334912b); release 1.1's ECO
+layout with its sign-off and own checks (run F3).
 
-Open: release 1.1's scan miss and its fresh-clone release run; the known
-weaknesses below.
+Open: release 1.1's fresh-clone release run; the known weaknesses below.
 
 ## Targets and results
 
@@ -105,25 +104,27 @@ clk_d4_out arc is 311.2 / 240.6 / 202.7 ps at SS / TT / FF.
 `make cap-start` builds release 1.0's layout if it is missing, applies the
 RTL and bench patches to a copy (`make cap-start-src`), synthesizes it,
 finds the changed cones (`eco/cap_start/cone_diff.py`), edits the finished
-database, places the new cells in filler space, routes only the changed
-nets (`eco/cap_start/eco.tcl`), writes the views (`make cap-start-views`,
-committed in `views/cap_start/`), runs `signoff` on
+database, gives the new register its scan twin, places the new cells in
+filler space, joins the new register to a scan chain, routes only the
+changed nets (`eco/cap_start/eco.tcl`), writes the views (`make
+cap-start-views`, committed in `views/cap_start/`), runs `signoff` on
 `signoff/uaru_dbf_cap_start.toml` and the own checks. Figures are from run
-F2 (commit bad7495 scripts, layout of run R2).
+F3 (commit 11eedec scripts, layout of run R2).
 
-| Target | Bound | Run F2 | Source |
+| Target | Bound | Run F3 | Source |
 |---|---|---|---|
 | Cells added | at most 55 (47 synthesized, 8 for repair) | 50 (47 and 3 branch buffers) | `signoff` goals |
-| Nets rerouted | at most 236 | 163 | `signoff` goals |
+| Nets rerouted | at most 236 | 169 | `signoff` goals |
 | Cells moved | 0 | 0 (32 removed, 0 resized) | `signoff` frozen |
-| Setup, hold, both modes, all corners | no negative slack | +18.0 ps, +3.2 ps | `signoff` slack |
+| Setup, hold, both modes, all corners | no negative slack | +18.1 ps, +3.1 ps | `signoff` slack |
 | Router violations, DRC | none | 0, 0 | `signoff` routing, drc |
-| Clock table SS, insertion | 350 / 420 ps, within 2 ps of R1 | 345.6, 362.7, 392.2, 342.5 ps (equal to R1) | `make clock-table-ss` |
-| Clock table FF, insertion | as above | 234.7, 237.6, 261.5, 220.3 ps (equal to R1) | `make clock-table-ff` |
-| Skews and crossings, SS / FF | 80 ps, within 2 ps of R1 | at most 52.7 / 40.7 ps | `make clock-table-ss/-ff` |
-| Shift-mode pairs, SS / FF | 80 ps | 59.1 / 43.4 ps | `make shift-pairs-ss/-ff` |
+| Clock table SS, insertion | 350 / 420 ps, within 2 ps of R1 | 345.8, 363.3, 392.8, 343.1 ps (R1 + 0.2 to 0.6) | `make clock-table-ss` |
+| Clock table FF, insertion | as above | 234.7, 237.9, 261.8, 220.6 ps (R1 + 0 to 0.3) | `make clock-table-ff` |
+| Skews and crossings, SS / FF | 80 ps, within 2 ps of R1 | at most 53.2 / 40.7 ps | `make clock-table-ss/-ff` |
+| Shift-mode pairs, SS / FF | 80 ps | 59.8 / 43.6 ps | `make shift-pairs-ss/-ff` |
 | Scan shift, four-state reset, Vt share | pass | pass, pass, 9.82% | own checks |
-| Floorplan and scan check | pass | miss: one plain flop off the chains | `flow/check_floorplan.py` |
+| Floorplan and scan check | pass | pass: 10,529 scan flops in 16 chains of 658 to 659 | `flow/check_floorplan.py` |
+| Abstract check, latency comparison | pass | within 0.2 ps; 10,563 pins within 0.001 ps | `make abstract-check`, `latency-compare` |
 | Bench, coverage, mutants on the patched RTL | pass | 12 runs pass, lines 100%, mutants 30/30, control 19/20 | `signoff` |
 
 The ECO's cells moved, added and nets rerouted are sign-off's `frozen`
@@ -144,16 +145,17 @@ figures against release 1.0's finished database.
   at both corners on one SPEF, and cell parts that differed by 0.4 ps the
   other way. On active edges it gives 59.6 ps at SS and 43.5 ps at FF on
   R2's layout.
-- Release 1.1's new register `u_apb.command[7]` is a plain flop on no scan
-  chain, so the floorplan and scan check misses on the ECO layout.
+- The ECO's detailed router rewires the clk_bs root nets next to the
+  changed nets (runs F2 and F3); in F3 that adds 0.6 ps to every clk_bs,
+  clk_d2 and clk_d4 sink at SS, which leaves clk_bs 4.2 ps under its cap.
 - The ECO's cone comparison is exhaustive up to 22 leaves and by random
-  vectors above; sign-off's equivalence check proved run F2's netlist.
+  vectors above; sign-off's equivalence check proved run F3's netlist.
 - The ECO's detailed routing needs about 30 GB and stopped once with
   DRT-1231 on a net it had not touched; the net of the named pin is now
   routed again from the start (`eco/cap_start/access_pins.txt`).
 - The flow's own final report of the ECO layout reads -26.1 ps of hold on
   clk_d4 at the fast corner with both corners loaded; sign-off, one corner
-  at a time, gives +3.2 ps.
+  at a time, gives +3.1 ps (run F3).
 - Release 1.0's timing ECO routes every wire again from its guide (about
   25 minutes a round), because routing only the changed nets stopped with
   DRT-1231 twice.
