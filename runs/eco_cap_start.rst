@@ -290,6 +290,14 @@ both clock definitions (pass, worst 0.001 ps). The views of
 is unchanged, and the Liberty files differ in area (+0.07 um2) and in
 timing values by up to about 0.6 ps.
 
-Not checked on run F3: ``make bad-inputs``, ``ir-block`` and
-``grid-trial`` on the ECO layout; ``signoff run ... --release`` on this
-build (the release run is made from a fresh clone).
+``make bad-inputs`` with the same variables on run F3's layout: each own
+check failed on its bad input (exit 0 overall, 17.9 minutes): Vt share on a
+40% SLVT netlist, four-state reset with the divider's clear removed, scan
+shift on a broken chain and on an ungated scan_out, clock table and shift
+pairs on a 12-stage long branch of the clk_d4 tree, latency comparison on
+one pin moved by 2 ps, abstract check on a view written with the driving
+cell counted in, and the views' SDC summary with ``/opt/signoff`` hidden.
+
+Not checked on run F3: ``ir-block`` and ``grid-trial`` on the ECO layout;
+``signoff run ... --release`` on this build (the release run is made from a
+fresh clone).
