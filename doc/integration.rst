@@ -70,6 +70,18 @@ within 5 ps. The models hold late delays only, so chip hold on the block's
 outputs read from them is optimistic, and the chip must apply its own
 check derate to the setup and hold arcs.
 
+Release 1.1 (the capture start ECO; README, section "Release 1.1") has
+views of its own: ``make cap-start-views`` builds them from the ECO layout
+into ``build/views_cap_start/``, and ``views/cap_start/`` holds its
+committed LEF and Liberty. Its LEF equals release 1.0's but for the header
+line. Its Liberty differs from release 1.0's at the APB inputs whose decode
+the ECO changed: at SS the setup requirement of ``pwdata[1]`` at ``pclk``
+changes by up to 180 ps, those of ``paddr`` bits by up to 43 ps, and those
+of ``pwrite`` and ``presetn`` by about 2 ps (run F3), all inside the
+block's APB input budgets, which sign-off times at every corner. Every
+other arc, the clock-to-output arcs of ``beam_out``, ``clk_d4_out`` and
+``prdata`` included, moves by less than 1 ps (0.75 ps at most).
+
 3 Clocks
 ========
 
@@ -230,6 +242,10 @@ and ``scan_en`` must be held at 0.
 
 Each ``scan_out`` is the AND of its chain and ``test_mode``, so it is 0 in
 functional mode from power-up on and needs no tie or hold at chip level.
+In release 1.0 each chain holds 658 flops. In release 1.1 chain 10 holds
+659: the ECO's new register ``u_apb.command[7]`` sits between
+``u_apb.stage[2][22]`` and ``u_apb.u_sync_cap.q[2]``. Each release's chain
+file (``scan_chains.txt`` beside its finished database) gives the order.
 The chains leave out the 31 flops of the clock divider and its reset
 synchronizer, which sit on an early clk_bs tap and are bypassed in test
 mode. Their faults, about 0.1% of the block's stuck-at fault sites, cannot
