@@ -15,7 +15,10 @@ detailed routing (C2 stopped with 12 markers, slack from global routing)
 and, for C3, fill, extraction and GDS; C4 continues P8 to GDS and through
 the timing ECO and fix-up; R1 (release 1.0) is ``make signoff`` of the
 commit named from a fresh clone without a stop (``runs/release.rst``), and
-R2 the same rebuild in a clone of the commit named. F1, F2 and F3 are the
+R2 the same rebuild in a clone of the commit named; R3 and R4 are release
+1.0's ``make signoff`` and release 1.1's ``make cap-start`` with the
+``--release`` run, one after the other in one fresh clone
+(``runs/release_1_1.rst``). F1, F2 and F3 are the
 capture start ECO of release 1.1 on R2's layout (``make
 cap-start-layout`` with the ECO scripts of the commit named, RTL of the
 patched copy; ``runs/eco_cap_start.rst``), with sign-off's slack. C3's, C4's and C5's clk_bs slack and hold are
@@ -70,4 +73,6 @@ R2   2cca203  7     GDS, ECO   +18.0        0            --         +3.1   0    
 F1   1de3455  7     func. ECO  -5839.7      -6,725       --         +2.6   0      0      --     --
 F2   bad7495  7     func. ECO  +18.0        0            --         +3.2   0      0      --     --
 F3   11eedec  7     func. ECO  +18.1        0            --         +3.1   0      0      --     --
+R3   6dcfb03  7     GDS, ECO   +18.0        0            --         +3.1   0      0      67,568 54.4%
+R4   6dcfb03  7     func. ECO  +18.1        0            --         +3.1   0      0      --     --
 ==== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========

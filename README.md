@@ -19,42 +19,41 @@ west edge, beam outputs on the east edge, APB on the north.
 
 ## Status
 
-Figures below are from commit 11eedec and the runs named with them.
+Figures below are from commit 6dcfb03 and the runs named with them.
 
-Release 1.0 is commit b62295a (run R1, `runs/release.rst`). Run R2 rebuilt
-it from an empty `build/` with `make signoff` of commit 2cca203: SIGNOFF PASS
-(30 passed; not applicable: frozen, antenna, levels, faults) with the record
-check against `runs/signoff.csv` passing, and every figure equal to R1's.
-The release 1.0 sign-off files have since been split
-(`signoff/uaru_dbf.layout.toml` holds its design and layout files) without
-a change of content; `signoff run signoff/uaru_dbf.toml` with the split files
-was not run again yet.
+Release 1.0 is commit b62295a (run R1, `runs/release.rst`). Run R3 rebuilt
+it from a fresh clone with an empty `build/`: `make signoff`, with the
+sign-off run and final checks at commit 6dcfb03 (split sign-off files),
+printed SIGNOFF PASS (30 passed; not applicable: frozen, antenna, levels,
+faults) with the record check against `runs/signoff.csv` passing 17 of 17,
+the rebuilt views byte-identical to `views/`, every own check passing, and
+every figure equal to R1's (`runs/release_1_1.rst`, section 2).
 
-Release 1.1 adds the capture start by register write (CAP_CTRL bit 1,
-interface description, section 5.5.1) as a functional ECO on release 1.0's
-finished layout (`eco/cap_start/`, `doc/eco_cap_start.rst`, runs F1 to F3
-in `runs/eco_cap_start.rst`). Run F3 (ECO scripts of commit 11eedec) also
-puts the new register `u_apb.command[7]` on scan chain 10. On its layout
-`signoff run signoff/uaru_dbf_cap_start.toml --record` printed
+Release 1.1 is commit 6dcfb03 (run R4, `runs/release_1_1.rst`). It adds
+the capture start by register write (CAP_CTRL bit 1, interface
+description, section 5.5.1) as a functional ECO on release 1.0's finished
+layout (`eco/cap_start/`, `doc/eco_cap_start.rst`, runs F1 to F3 in
+`runs/eco_cap_start.rst`), with the new register `u_apb.command[7]` on
+scan chain 10. In the same clone after R3, `make cap-start` (ECO, views,
+sign-off, own checks) exited 0, and then
 
-    SIGNOFF PASS uaru_dbf_cap_start: 30 passed; not applicable: antenna, levels, faults, record
+    signoff run signoff/uaru_dbf_cap_start.toml --release
 
-with `frozen` passing (ports, pins, outline, placement, clock tree) and the
-ECO's goals met, and every own check passed on the ECO layout. Release 1.1
-is not signed off yet: the release run from a fresh clone of the release
-commit (`make cap-start`, then `signoff run ... --release`) has not been
-made on run F3's scripts. Run F2's build (no scan join) passed `--release`
-(31 passed, record 17 of 17).
+printed SIGNOFF PASS uaru_dbf_cap_start: 31 passed (not applicable:
+antenna, levels, faults), exit 0, with `frozen` passing (ports, pins,
+outline, placement, clock tree), the ECO's goals met and the record check
+passing 17 of 17 against run F3's figures. Every own check passed on the
+ECO layout. Release 1.1 is signed off.
 
 Closed: the specification, interface, review and integration documents;
 the reference model and bench; the frozen release 1.0 RTL, flow and
-constraints; release 1.0; the clock definitions of the insertion figures
-(specification, section 6.1; integration notes, section 3); the shift-pair
-check on active edges; CI in 485 s (commit 334912b; 598 s on a fresh clone
-of bc97275 with a release build routing beside it); release 1.1's ECO
-layout with its sign-off, own checks and bad inputs (run F3).
+constraints; release 1.0 and its rebuild (R3); release 1.1 (R4); the clock
+definitions of the insertion figures (specification, section 6.1;
+integration notes, section 3); the shift-pair check on active edges; CI in
+485 s (commit 334912b; 598 s on a fresh clone of bc97275 with a release
+build routing beside it).
 
-Open: release 1.1's fresh-clone release run; the known weaknesses below.
+Open: the known weaknesses below.
 
 ## Targets and results
 
@@ -110,9 +109,10 @@ filler space, joins the new register to a scan chain, routes only the
 changed nets (`eco/cap_start/eco.tcl`), writes the views (`make
 cap-start-views`, committed in `views/cap_start/`), runs `signoff` on
 `signoff/uaru_dbf_cap_start.toml` and the own checks. Figures are from run
-F3 (commit 11eedec scripts, layout of run R2).
+R4 (release 1.1, commit 6dcfb03, on run R3's layout), equal to run F3's
+(commit 11eedec scripts, on run R2's layout).
 
-| Target | Bound | Run F3 | Source |
+| Target | Bound | Run R4 | Source |
 |---|---|---|---|
 | Cells added | at most 55 (47 synthesized, 8 for repair) | 50 (47 and 3 branch buffers) | `signoff` goals |
 | Nets rerouted | at most 236 | 169 | `signoff` goals |
@@ -147,7 +147,7 @@ figures against release 1.0's finished database.
   other way. On active edges it gives 59.6 ps at SS and 43.5 ps at FF on
   R2's layout.
 - The ECO's detailed router rewires the clk_bs root nets next to the
-  changed nets (runs F2 and F3); in F3 that adds 0.6 ps to every clk_bs,
+  changed nets (runs F2, F3 and R4); in F3 and R4 that adds 0.6 ps to every clk_bs,
   clk_d2 and clk_d4 sink at SS, which leaves clk_bs 4.2 ps under its cap.
 - The ECO's cone comparison is exhaustive up to 22 leaves and by random
   vectors above; sign-off's equivalence check proved run F3's netlist.
