@@ -147,8 +147,9 @@ figures against release 1.0's finished database.
   other way. On active edges it gives 59.6 ps at SS and 43.5 ps at FF on
   R2's layout.
 - The ECO's detailed router rewires the clk_bs root nets next to the
-  changed nets (runs F2, F3 and R4); in F3 and R4 that adds 0.6 ps to every clk_bs,
-  clk_d2 and clk_d4 sink at SS, which leaves clk_bs 4.2 ps under its cap.
+  changed nets (runs F2, F3 and R4); in F3 and R4 that adds 0.6 ps to
+  every clk_bs, clk_d2 and clk_d4 sink at SS, which leaves clk_bs 4.2 ps
+  under its cap.
 - The ECO's cone comparison is exhaustive up to 22 leaves and by random
   vectors above; sign-off's equivalence check proved run F3's netlist.
 - The ECO's detailed routing needs about 30 GB and stopped once with
