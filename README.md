@@ -50,8 +50,8 @@ the reference model and bench; the frozen release 1.0 RTL, flow and
 constraints; release 1.0 and its rebuild (R3); release 1.1 (R4); the clock
 definitions of the insertion figures (specification, section 6.1;
 integration notes, section 3); the shift-pair check on active edges; CI in
-485 s (commit 334912b; 598 s on a fresh clone of bc97275 with a release
-build routing beside it).
+473 s on a fresh clone of cd61ac9 with nothing beside it (598 s on bc97275
+with a release build routing beside it).
 
 Open: the known weaknesses below.
 
@@ -205,8 +205,10 @@ cells reach their supplies is left to `make signoff`. So is the release 1.0
 bench on the frozen RTL (`make bench`), which CI no longer runs; the
 release 1.1 bench holds every release 1.0 run. `.ci/run` (fresh clone,
 empty `HOME`, empty `build/`) passed in 485 s on commit 334912b, beside
-a sign-off run, and in 598 s on commit bc97275 (function job 201 s, flow
-job 597 s), beside a release build's detailed routing on eight threads. During its development it took 584 s on commit 8e78fa9
+a sign-off run, in 598 s on commit bc97275 (function job 201 s, flow
+job 597 s), beside a release build's detailed routing on eight threads,
+and in 473 s on commit cd61ac9 (function job 169 s, flow job 473 s) with
+nothing beside it. During its development it took 584 s on commit 8e78fa9
 with the CI changes of commit 16159ac, against 958 s for the previous CI
 on commit 26b1da2, both beside a place-and-route run.
 
