@@ -70,17 +70,16 @@ vt-share: place
 
 .PHONY: ci-function ci-flow ci-grid ci-place ci-early ci-targets
 
-# The function checks of release 1.1 and the flow of the frozen release 1.0
-# RTL run side by side. Of the 15 cores, 4 go to the function checks, 8 to
+# The function checks and the flow run side by side. Of the 15 cores, 4 go to the function checks, 8 to
 # the flow and 3 to the grid and macro checks beside global placement.
 CI_PLACED = $(FLOW_RESULTS)/3_3_place_gp.odb
 
 ci:
 	.ci/side_by_side function '$(MAKE) ci-function' flow '$(MAKE) ci-flow'
 
-# Bench, coverage and mutants on the patched RTL
-ci-function: model reset4 cap-start-src
-	$(SIGNOFF) run $(CAP_START_CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
+# Bench, coverage and mutants
+ci-function: model reset4
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
 	  --out build/signoff/ci_function
 
 ci-flow: floorplan
@@ -272,9 +271,6 @@ eco:
 	  RUN_SCRIPT=$(ECO_SCRIPT) \
 	  RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS_BUILT) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds
-
-# Release 1.1: the capture start ECO on the release 1.0 layout
-include eco/cap_start/eco.mk
 
 # Picture of the finished layout for the README, supplies hidden
 runs/route.png: $(FINAL).odb

@@ -53,7 +53,8 @@
       "+test=rst_handshake +seed=8",
       "+test=rst_apb_odd +seed=5",
       "+test=rst_apb_even +seed=6",
-      "+test=contention +seed=7"
+      "+test=contention +seed=7",
+      "+test=cap_start +seed=13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -158,6 +158,8 @@ module dbf_apb_regs
       decoded_command = CMD_TABLE_WRITE;
     end else if (sel_table_read) begin
       decoded_command = CMD_TABLE_READ;
+    end else if (sel_cap_ctrl && pwdata[1]) begin
+      decoded_command = CMD_ARM_START;
     end else if (sel_cap_ctrl) begin
       decoded_command = CMD_ARM;
     end else begin

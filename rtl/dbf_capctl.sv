@@ -85,6 +85,13 @@ module dbf_capctl
         armed <= 1'b1;
         done  <= 1'b0;
       end
+
+      // Start by register write
+      if (request && (command == CMD_ARM_START) && !busy) begin
+        running <= 1'b1;
+        done    <= 1'b0;
+        count   <= '0;
+      end
     end
   end
 

@@ -15,5 +15,6 @@ package dbf_ctl_pkg;
   localparam logic [2:0] CMD_TABLE_READ  = 3'd4;
   localparam logic [2:0] CMD_ARM         = 3'd5;
   localparam logic [2:0] CMD_CAP_READ    = 3'd6;
+  localparam logic [2:0] CMD_ARM_START   = 3'd7;
 
 endpackage

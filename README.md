@@ -191,26 +191,18 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs two jobs side by side (`.ci/side_by_side`). The function job runs
-the model's self-check and the four-state reset simulations, applies the
-release 1.1 patches (`make cap-start-src`) and runs `signoff run
-signoff/uaru_dbf_cap_start.toml --only lock,design,bench,coverage,mutants`
-on the patched RTL. The flow job takes the frozen release 1.0 RTL through
-synthesis, floorplan and global placement (which stitches the scan
-chains), runs `signoff --early` on the globally placed database and the
-floorplan, scan and Vt checks on it, and `signoff --only grid,macros` on the
-floorplan database beside global placement, because in the globally
-placed database the cells are not yet on rows and the supplies of cells
-added in placement are joined only after detailed placement. Whether placed cells clear the macros and whether those added
-cells reach their supplies is left to `make signoff`. So is the release 1.0
-bench on the frozen RTL (`make bench`), which CI no longer runs; the
-release 1.1 bench holds every release 1.0 run. `.ci/run` (fresh clone,
-empty `HOME`, empty `build/`) passed in 485 s on commit 334912b, beside
-a sign-off run, in 598 s on commit bc97275 (function job 201 s, flow
-job 597 s), beside a release build's detailed routing on eight threads,
-and in 473 s on commit cd61ac9 (function job 169 s, flow job 473 s) with
-nothing beside it. During its development it took 584 s on commit 8e78fa9
-with the CI changes of commit 16159ac, against 958 s for the previous CI
-on commit 26b1da2, both beside a place-and-route run.
+the model's self-check and the four-state reset simulations, and `signoff
+run signoff/uaru_dbf.toml --only lock,design,bench,coverage,mutants`. The
+flow job takes the RTL through synthesis, floorplan and global placement
+(which stitches the scan chains), runs `signoff --early` on the globally
+placed database and the floorplan, scan and Vt checks on it, and `signoff
+--only grid,macros` on the floorplan database beside global placement,
+because in the globally placed database the cells are not yet on rows and
+the supplies of cells added in placement are joined only after detailed
+placement. Whether placed cells clear the macros and whether those added
+cells reach their supplies is left to `make signoff`. CI times of release
+1.1's head are in the section on release 1.1 above; the head's own are
+given with release 2.0.
 
 | Command | What it does |
 |---|---|
@@ -233,14 +225,21 @@ on commit 26b1da2, both beside a place-and-route run.
 | `make bump-sources`, `make mesh-sources` | write the IR feed points (`signoff/uaru_dbf.power.toml` and `uaru_dbf.power_mesh.toml`, generated) |
 | `make grid-trial GRID_PDN=... GRID_VARIANT=...` | the finished layout with its supply grid built again from another script, and the block-only IR run on it |
 | `make runs/route.png` | the layout picture |
-| `make cap-start` | release 1.1: the capture start ECO on release 1.0's layout, its views, `signoff` and own checks |
-| `make cap-start-src`, `make cap-start-bench` | the patched RTL and bench copy in `build/eco_cap_start/src`, and its bench through `signoff` |
-| `make cap-start-layout` | the ECO alone, as layout variant `cap_start` |
-| `make cap-start-frozen-commit`, `make cap-start-views-commit` | renew the ECO's frozen table and its committed LEF and Liberty (generated) |
 
 A full `make signoff` takes about three hours on this machine: detailed
 routing about 23 minutes at twelve threads and 27 GB, and each ECO round
 about 35 minutes.
+
+## Rebuilding releases 1.0 and 1.1
+
+The head holds release 1.1's function in `rtl/` and `tb/`, without the
+capture start ECO's targets. Each release is rebuilt from its own commit
+in a fresh clone with an empty `build/`:
+
+| Release | Commit | Commands |
+|---|---|---|
+| 1.0 | b62295a | `make signoff`, then `signoff run signoff/uaru_dbf.toml --release` |
+| 1.1 | 6dcfb03 | `make cap-start`, then `signoff run signoff/uaru_dbf_cap_start.toml --release` |
 
 ## Layout
 
