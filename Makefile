@@ -8,7 +8,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/uaru_dbf.toml
 
-.PHONY: all model cases lint bench reset4 early check-floorplan scan-shift vt-share ci signoff clean \
+.PHONY: all model cases lint bench reset4 gating power-breakdown early check-floorplan scan-shift vt-share ci signoff clean \
         layout eco rename-clashes signoff-record final-checks bad-inputs check-final reset4-netlist vt-share-final clock-table-ss clock-table-ff bump-sources mesh-sources ir-block grid-trial \
         latency-compare latency-compare-ss latency-compare-ff shift-pairs-ss shift-pairs-ff
 
@@ -36,6 +36,10 @@ lint:
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+# Clock gate edge counts, which the bench cannot see
+gating:
+	$(PYTHON) tests/gating/run_gating.py --work build/gating
 
 reset4:
 	$(PYTHON) tests/reset4/run_reset4.py
@@ -78,7 +82,7 @@ ci:
 	.ci/side_by_side function '$(MAKE) ci-function' flow '$(MAKE) ci-flow'
 
 # Bench, coverage and mutants
-ci-function: model reset4
+ci-function: model reset4 gating
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
 	  --out build/signoff/ci_function
 
@@ -217,6 +221,12 @@ latency-compare-ss latency-compare-ff: latency-compare-%: layout
 	  test $${PIPESTATUS[0]} -eq 0; \
 	done
 
+# Power by clock, unit and Vt from the last sign-off run's power report
+power-breakdown: layout
+	mkdir -p build/power
+	$(PYTHON) checks/power_breakdown.py $(SIGNOFF_OUT) $(FINAL).v | tee build/power/breakdown.txt; \
+	  exit $${PIPESTATUS[0]}
+
 # Each own check fails on its deliberate bad input
 bad-inputs: layout latency-compare-ss
 	mkdir -p build/bad
@@ -241,6 +251,9 @@ bad-inputs: layout latency-compare-ss
 	  openroad -exit -no_init -threads 2 checks/shift_pairs.tcl
 	$(PYTHON) tests/cases/bad_latency/shift_one.py build/latency/ss_func.tsv build/bad/latency_shifted.tsv
 	! $(PYTHON) checks/latency_compare.py build/bad/latency_shifted.tsv $(SIGNOFF_OUT)/timing/func/SS/sta.tsv
+	! $(PYTHON) tests/gating/run_gating.py --patch tests/cases/bad_gating/gate_open.patch \
+	  --work build/bad/gating
+	! $(PYTHON) checks/power_breakdown.py tests/cases/bad_power $(FINAL).v
 	$(MAKE) abstract-bad views-sdc-bad
 
 # Hand-off views and the check of their abstract

@@ -25,6 +25,23 @@ if {[sta::find_clock scan_clk] eq "NULL"} {
   fail "$sdc defines no scan_clk"
 }
 
+# Bank and SRAM clock gates
+# scan_en holds SE of every clock gate at 1 in shift, and OpenSTA then
+# passes no edge through the gate, although the gate is open. SE of every
+# gate but the divider's is set to 0 instead, which leaves the enable free
+# and lets both edges through as in the cell.
+set gate_pins {}
+foreach cell [get_cells -hierarchical *] {
+  if {[string match ICG* [get_name [get_lib_cells -of_objects $cell]]]
+      && ![string match u_clkgen.* [get_full_name $cell]]} {
+    lappend gate_pins [get_pins -of_objects $cell -filter "name == SE"]
+  }
+}
+if {[llength $gate_pins]} {
+  set_case_analysis 0 $gate_pins
+}
+puts "Clock gates opened for timing: [llength $gate_pins]"
+
 # Active edge latencies
 # Each pin is timed on the edge it acts on, never on the later of its rise
 # and fall. The SRAM write-data flops launch on the falling edge into the
@@ -92,6 +109,10 @@ puts [format "Clocked registers %d, pairs %d, largest skew %.1f ps (cap %d): %s"
         [dict size $latency] $pairs $largest $skew_cap $worst_pair]
 if {[llength $idle]} {
   puts "Not clocked on their active edge, not paired: [join [lsort $idle] {, }]"
+}
+set stray [lsearch -all -inline -not -glob $idle u_clkgen.*]
+if {[llength $stray]} {
+  fail "[llength $stray] registers off the divider not clocked in shift mode: [lrange [lsort $stray] 0 9]"
 }
 if {[llength $over]} {
   foreach line [lrange $over 0 19] {

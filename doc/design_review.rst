@@ -411,3 +411,75 @@ and the ECO figures are those of the run record ``runs/eco_cap_start.rst``.
      - low, holds
      - Section 5.5.1 counts samples in clk_d4 edges after A.
      - ``cap_start`` (passes).
+
+4 Power plan review
+===================
+
+The power section of the specification (section 15) and the clock gates
+that it adds were reviewed by a reviewer who had only the requirements and
+the plan. The reviewer worked the cases of an enable late at its gate, a
+beam switch or table access in the cycle that a gate opens, a capture
+start at a strobe, shift with a gate closed when ``scan_en`` rises, either
+reset with a gate closed or open, the forwarded ``clk_d4_out``, the
+clock-gating checks in both modes, and the latency budget. The findings
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 29 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Twelve bank gates on the trunk end load the resistive trunk wire at
+       its far end. With 26 fF of gate clock pins there, every sink came
+       about 75 ps later (trial T3), past the 350 ps clk_bs cap.
+     - medium
+     - The gates hang on one buffer at the trunk end (``clk_bs_gates_buf``),
+       and their clock pins stay off the trunk while the tree is built
+       (specification, section 15.3).
+     - Clock table at SS and FF on the routed layout.
+   * - P2
+     - A TABLE_WRITE accepted at edge j writes its row at j+1. rst_n that
+       reaches the clk_bs side at j+1 can end the APB access with pslverr
+       although the row was written.
+     - medium
+     - Not caused by the gates: the write took the same edges with the
+       old load registers. The interface document states the outcome of a
+       TABLE_WRITE ended by rst_n.
+     - ``rst_handshake`` (passes); ``tests/gating`` resets with a refused
+       TABLE_WRITE (passes).
+   * - P3
+     - The plan stated a 150 ps offset between a root gate's clock and its
+       enable's launch. From the budget it is 230 to 280 ps, which leaves
+       about 530 ps of setup at SS, not 650.
+     - low
+     - Section 15.3 gives the offset from the clock table and budgets the
+       enable path at 530 ps.
+     - ``signoff`` slack, func mode, SS (clock-gating setup at the gates).
+   * - P4
+     - ``scan_en`` is held by case analysis in both modes, so no mode times
+       its rise at SE, contrary to the plan's text.
+     - low
+     - Section 15.3 states the tester rule: ``scan_en`` settles one scan
+       clock period before the first shift edge.
+     - ``tests/gating`` raises ``scan_en`` with gates closed (passes).
+   * - P5
+     - Release 1.1 already missed three segment budgets of section 6.3
+       (trunk, clk_bs latest sink, spread) while meeting every cap, so
+       release 2.0 cannot hold the segment budget as a target.
+     - low
+     - Section 15.2 names the caps and skew limits as the targets and keeps
+       the segment budget as a guide.
+     - Clock table at SS and FF.
+   * - P6
+     - The plan said the hold buffers draw little because scan inputs
+       toggle only in shift. A scan input follows its predecessor's output
+       in every mode.
+     - low
+     - Section 15.4 gives the figure as read from the power listing of run
+       R4, without that reason.
+     - Power breakdown of the release 2.0 layout.

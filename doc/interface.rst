@@ -277,7 +277,10 @@ STATUS.CORE_RESET is 1 at its setup phase, or becomes 1 while it waits. It
 then reads 0. In the first case it has no wait state. A CAP_CTRL arm, with
 either value of START, also ends with ``pslverr`` = 1 and no effect while a
 capture is armed or running. CAP_READ ends with ``pslverr`` = 1 and reads 0
-while a capture is armed or running.
+while a capture is armed or running. A TABLE_WRITE that the table has
+accepted before the clk_bs side enters reset writes its row all the same,
+so when rst_n falls within three pclk cycles of its completion, either row
+content is correct, as for the capture start of section 5.5.1.
 
 5.3 Weight tables
 -----------------

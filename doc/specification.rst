@@ -30,7 +30,10 @@ The RTL was frozen at commit d1562c0. Every later RTL change cites the
 report, review finding or failing test that calls for it. Since the
 freeze: commit 7cd783f (divider clock gate opened by the divider's reset,
 for the failing four-state reset simulation of the routed netlist, section
-8.1 step 3).
+8.1 step 3), commit be28eff (release 1.1's capture start by register
+write, section 5.3 of the interface document, which release 1.1 added as
+an ECO) and the clock gates of section 15 (release 2.0, for its power
+targets).
 
 2 Units and data flow
 =====================
@@ -1016,3 +1019,139 @@ The risks below follow from the data flow and the targets.
    * - A reset of one domain alone corrupting a handshake
      - each side sees the other's synchronized reset, receivers copy the
        request instead of acting, pslverr while the far side is in reset
+
+15 Power
+========
+
+15.1 Starting point
+-------------------
+
+Release 1.1 draws 56.04 mW at TT on the workload bench run (run R4, the
+sign-off power figure). The table below splits it by what consumes it, from
+sign-off's power report and its per-instance listing; the method and the
+full breakdown are in the run record of the power baseline.
+
+================================================ ========== =========
+Consumer                                         Cells      mW
+================================================ ========== =========
+SRAMs, power stated by the limits                6          15.00
+SRAMs, clock energy of their Liberty             6          15.28
+Scan flops                                       10,529     13.51
+Clock tree buffers and delay cells               about 850  6.4
+Other buffers and repair cells                   about 9,700 1.6
+Combinational logic                              about 45,000 4.2
+================================================ ========== =========
+
+The SRAM Liberty charges its clock energy on every clk edge, whether
+``ce_in`` is set or not. The weight tables run on clk_bs at 1.2 GHz and
+are read only at a beam switch or a table access, the capture buffers on
+clk_d4 only while a capture runs or is read. Of the flops, the three banks
+of each weight table that load only on an enable (the read register at the
+SRAM pins, the active weights and the falling-edge write data, 768 flops a
+table) draw 4.61 mW together, and they are clocked on every clk_bs edge.
+
+15.2 Targets
+------------
+
+Measured on the workload with release 1.1's power settings (func mode, TT,
+the same window), the block must draw at most 42.0 mW in total, 75% of
+release 1.1, and at most 23.18 mW without the SRAMs' macro power, 90% of
+run R4's 25.755 mW. Every other target of this specification stays as it
+is, the insertion caps, skew limits and hold uncertainty of section 6
+included. The segment budget of section 6.3 stays the guide for building
+the tree. Release 1.1 already missed three of its segments while meeting
+every cap, so it is not a target.
+
+15.3 Clock gates
+----------------
+
+Every clock gate is an ICG cell behind ``dbf_icg``. Its latch is open
+while CLK is low, so the enable must be valid before the rising edge that
+it passes, and SE, tied to ``scan_en``, opens the gate for the whole of
+scan shift. The gates are listed below.
+
+========================== ======= ============= ================================== =====================
+Gate                       Flops   Clock, edge   Enable                             Enable at the gate
+========================== ======= ============= ================================== =====================
+``u_wtN.u_sram.u_gate``    SRAM    clk_bs, rise  ``sram_ce`` and not test mode      half cycle, from the
+                                                                                    falling-edge register
+``u_capN.u_sram.u_gate``   SRAM    clk_d4, rise  ``sram_ce`` and not test mode      half a clk_d4 cycle
+``u_wtN.u_gate_read``      256     clk_bs, rise  ``strobe_read``                    full cycle
+``u_wtN.u_gate_weights``   256     clk_bs, rise  ``strobe_load``                    full cycle
+``u_wtN.u_gate_write``     256     clk_bs, fall  ``access_start`` and write         full cycle
+========================== ======= ============= ================================== =====================
+
+The SRAM gates use the SRAM's own ``ce_in`` signal, which the falling-edge
+input register launches half a cycle before the edge, so the gate passes
+exactly the edges on which the macro acts. Each gate takes the place of the
+leaf buffer copy that fed the macro's clock pin, beside the pin, and the
+pin stays on its register tree as section 6.4 requires.
+
+The bank gates replace the enables of the banks' flops, so the flops
+become plain scan flops without a hold multiplexer. The read and weight
+gates take the banks' former enables. The write data bank loads on the
+falling edge after the edge that accepts a write request, so its gate opens
+on that rising edge, with the request itself as enable, one cycle before
+the old load register. The old load registers are removed. Each bank gate
+stands at the clock root beside the head buffers of section 6.3 and drives
+a tree of its own, which the clock script balances with the clk_bs tree of
+the same edge. The leaf balance of step 4 takes in the gated trees'
+leaves, and each gated tree moves with its edge's tree in step 5. The
+gates hang on one buffer at the trunk end (``clk_bs_gates_buf``), because
+the trunk's wire is resistive and twelve gate clock pins at its far end
+made every sink about 75 ps later. Their clock pins stay off the trunk
+while the tree builder runs, since it moves each gate to the centre of its
+bank. The enable of a gate at the root is launched from a balanced leaf,
+230 to 280 ps after the gate's own clock arrives at SS, so its path from
+the register at the far table (about 175 um) has about 530 ps, and its
+hold is met by that offset.
+
+The same gates act in every mode as follows.
+
+- Scan shift: ``scan_en`` opens every gate, so every chain shifts through
+  the gated banks exactly as through the others, and the SRAMs see clock
+  edges with ``ce_in`` low.
+- Capture in test mode: each bank gate follows its enable, which comes
+  from scan flops. The SRAM gates stay closed, because ``ce_in`` is held low
+  in test mode.
+- rst_n: ``strobe_read``, ``strobe_load`` and the port arbiter are cleared,
+  and ``sram_ce`` falls at the next falling edge, so every weight-table
+  gate closes. The capture buffers' gates close once the capture control
+  leaves its running state, which rst_n clears.
+- presetn: no gate reads an APB-domain signal directly. A request crossing
+  at the moment presetn falls completes or is cancelled as the interface
+  document states, and the write gate opens only for a request that the
+  table accepts.
+- Mode change: SE enters the gate's latch like the enable, so a gate that
+  is closed when ``scan_en`` rises passes every rising edge after the next
+  low phase of its clock. ``scan_en`` is held by case analysis in both
+  modes of section 7 and is not timed, so it must settle at least one scan
+  clock period (10 ns) before the first shift edge.
+
+clk_d4_out is not gated, and its path is unchanged.
+
+15.4 Other measures
+-------------------
+
+Each measure below was weighed against its saving, from the breakdown of
+section 15.1, and its cost.
+
+============================== ================== ============================================ ==========
+Measure                        Saving (mW)        Cost                                         Taken
+============================== ================== ============================================ ==========
+SRAM clock gates               up to 15.3         6 ICG cells, none on the tree's latency      yes
+Weight-table bank gates        about 5            12 ICG cells, 12 gated trees, delay cells    yes
+                                                  to balance them
+Read-data hold registers       0.19 at most       4 gates and trees for 128 flops              no
+Capture write data, clk_d4     below 0.1          2 gates on the falling clk_d4 tree           no
+APB registers, pclk            below 0.1          gates on the pclk tree                       no
+Hold buffers HB1xp67 to        below 0.1          none, the cells are the kit's hold buffers   yes, for
+HB4xp67 in place of BUFx2                                                                      area
+Vt and drive strength          up to 0.5          slack on the swapped paths                   no
+============================== ================== ============================================ ==========
+
+Hold repair added 6,648 BUFx2 cells to release 1.1, nearly all of them on
+scan inputs, and the power listing of run R4 gives them 0.09 mW. Their cost
+is area, so repair may now use the kit's hold buffers, which give more
+delay per cell. Leakage is 0.93 mW at TT in all, so Vt
+swapping saves little and is left for a later release.

@@ -407,13 +407,33 @@ def scan_successors(net, seen):
 def check_scan(block, stage, chains_file):
     flops = {}
     plain = []
+    spares = []
     for inst in block.getInsts():
         master = inst.getMaster().getName()
-        if re.match(r"SDF[HL]x", master):
+        if inst.getName().startswith("spare_"):
+            spares.append(inst)
+        elif re.match(r"SDF[HL]x", master):
             flops[inst.getName()] = inst
         elif re.match(r"DFF", master):
             plain.append(inst.getName())
     judge(bool(flops), "scan flops", f"{len(flops)} scan flops")
+
+    # Spare cells stay off the chains with every input tied low
+    loose = []
+    spare_flops = 0
+    for inst in spares:
+        if inst.getMaster().getName().startswith("TIELO"):
+            continue
+        spare_flops += 1 if re.match(r"SDF[HL]x", inst.getMaster().getName()) else 0
+        for iterm in inst.getITerms():
+            if not iterm.isInputSignal() or iterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            driver = driver_of(net) if net is not None else None
+            if driver is None or not driver.getInst().getMaster().getName().startswith("TIELO"):
+                loose.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+    judge(bool(spares) and not loose, "spare cells",
+          f"{len(spares)} spare cells ({spare_flops} scan flops), inputs not tied low: {loose[:4]}")
 
     # Exactly the early tap stays plain and off the chains
     divider, early = early_tap(block)

@@ -40,7 +40,11 @@ export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
 # Yosys maps every flop to DFFHQx4, which has no scan twin. The platform
 # assigns DONT_USE_CELLS after this file is read, so the list is an override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+# The fractional-drive cells stay out, except the hold buffers HB1xp67 to
+# HB4xp67, which give hold repair up to 2.7 times a BUFx2's delay.
+ASAP7_XP_CELLS = $(filter-out HB%,$(shell sed -n 's/^MACRO \(.*xp.*\)_ASAP7_75t_R *$$/\1/p' \
+                   $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef))
+override export DONT_USE_CELLS = *x1p*_ASAP7* $(addsuffix _ASAP7*,$(ASAP7_XP_CELLS)) SDF* ICG* \
                                  DFFHQx4_ASAP7* DFFLQx4_ASAP7*
 
 # ============================================================================
@@ -71,6 +75,9 @@ export UARU_CORE_UTIL      ?= 0.53
 export UARU_ASPECT         ?= 1.5
 export UARU_CORE_MARGIN    ?= 2.16
 
+# Outline fixed at RTL freeze (die, um)
+export UARU_OUTLINE        ?= 254.016 170.640
+
 export FOOTPRINT_TCL        = $(UARU_FLOW)/scripts/io_place.tcl
 export POST_FLOORPLAN_TCL   = $(UARU_FLOW)/scripts/scan_swap.tcl
 
@@ -97,6 +104,11 @@ export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL  = $(UARU_FLOW)/scripts/scan_stitch.tcl
+
+# Spare groups of eight cells and a tie cell on a 12 x 8 grid, those on
+# the macros left out: about 1% of the finished layout's cells
+export UARU_SPARE_COLUMNS     = 12
+export UARU_SPARE_ROWS        = 8
 export POST_DETAIL_PLACE_TCL  = $(UARU_FLOW)/scripts/place_report.tcl
 
 # ============================================================================
@@ -127,12 +139,17 @@ export PRE_CTS_TCL            = $(UARU_FLOW)/scripts/cts_trunk.tcl
 export UARU_TRUNK_STEP        = 150
 export UARU_TRUNK_CELL        = BUFx16f_ASAP7_75t_SL
 export UARU_MUX_CELL          = AO22x2_ASAP7_75t_SL
+export UARU_GATE_CELL         = ICGx4_ASAP7_75t_SL
+export UARU_SRAM_GATE_CELL    = ICGx4_ASAP7_75t_SL
+export UARU_GATE_FEED_CELL    = BUFx12f_ASAP7_75t_SL
 export UARU_DIVIDED_ROOT      = BUFx16f_ASAP7_75t_SL
 # Clock buffers are SLVT. With LVT the clk_bs tree alone took 230 ps at SS,
 # which left no room for the trunk under the 350 ps cap.
 export UARU_CTS_BUFFERS       = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 export UARU_CTS_CLUSTER_SIZE  = 30
-export UARU_CTS_CLUSTER_DIAM  = 60
+# With the gated banks on trees of their own, 60 um clusters left one
+# branch over the north-west corner 80 ps later than the rest (trial T10)
+export UARU_CTS_CLUSTER_DIAM  = 40
 export MIN_CLK_ROUTING_LAYER  = M5
 
 # Tree balance, see the specification's latency budget: clk_bs trails the

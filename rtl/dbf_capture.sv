@@ -6,6 +6,7 @@
 module dbf_capture (
   input  logic        clk,
   input  logic        test_mode,
+  input  logic        scan_en,
   input  logic        write,
   input  logic        read,
   input  logic [7:0]  address,
@@ -29,12 +30,13 @@ module dbf_capture (
   end
 
   dbf_sram_cap u_sram (
-    .clk   (clk),
-    .ce    (sram_ce && !test_mode),
-    .we    (sram_we),
-    .addr  (sram_addr),
-    .wdata (sram_wdata),
-    .rdata (read_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (sram_ce && !test_mode),
+    .we      (sram_we),
+    .addr    (sram_addr),
+    .wdata   (sram_wdata),
+    .rdata   (read_data)
   );
 
 endmodule

@@ -5,6 +5,7 @@
 
 module dbf_sram_cap (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -12,8 +13,19 @@ module dbf_sram_cap (
   output logic [63:0] rdata
 );
 
+  logic gated_clk;
+
+  // The macro's Liberty charges clock energy on every edge, ce_in set or
+  // not, so its clock is gated by ce itself and opened in scan shift
+  dbf_icg u_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .scan_enable (scan_en),
+    .gclk        (gated_clk)
+  );
+
   fakeram_256x64 u_ram (
-    .clk     (clk),
+    .clk     (gated_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

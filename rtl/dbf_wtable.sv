@@ -8,6 +8,7 @@ module dbf_wtable (
   input  logic         bs_rst,
   input  logic         cancel,
   input  logic         test_mode,
+  input  logic         scan_en,
   input  logic         sync_in,
   input  logic         strobe_enable,
   input  logic [7:0]   state,
@@ -22,7 +23,9 @@ module dbf_wtable (
 );
 
   logic         strobe;
-  logic [3:0]   write_load;
+  logic         write_clk;
+  logic         read_clk;
+  logic         weight_clk;
   logic         access_pending;
   logic         access_issued;
   logic         read_loaded;
@@ -73,14 +76,6 @@ module dbf_wtable (
     end
   end
 
-  // Four kept copies load the 256 write-data registers, a quarter each, so
-  // that their half-cycle paths to the enables stay short
-  for (genvar q = 0; q < 4; q++) begin : g_write_load
-    (* keep *) always_ff @(posedge clk) begin
-      write_load[q] <= access_start && access_write;
-    end
-  end
-
   assign access_done = (access_issued && access_write) || read_loaded;
 
   // ==========================================================================
@@ -97,20 +92,29 @@ module dbf_wtable (
     end else if (launch) begin
       sram_addr <= access_row;
     end
-    for (int q = 0; q < 4; q++) begin
-      if (write_load[q]) begin
-        sram_wdata[64*q +: 64] <= stage_row[64*q +: 64];
-      end
-    end
+  end
+
+  // The gate opens on the edge that accepts a write request, so the bank
+  // loads at the falling edge after it
+  dbf_icg u_gate_write (
+    .clk         (clk),
+    .enable      (access_start && access_write),
+    .scan_enable (scan_en),
+    .gclk        (write_clk)
+  );
+
+  always_ff @(negedge write_clk) begin
+    sram_wdata <= stage_row;
   end
 
   dbf_sram_wt u_sram (
-    .clk   (clk),
-    .ce    (sram_ce && !test_mode),
-    .we    (sram_we),
-    .addr  (sram_addr),
-    .wdata (sram_wdata),
-    .rdata (sram_rdata)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (sram_ce && !test_mode),
+    .we      (sram_we),
+    .addr    (sram_addr),
+    .wdata   (sram_wdata),
+    .rdata   (sram_rdata)
   );
 
   // ==========================================================================
@@ -128,13 +132,26 @@ module dbf_wtable (
   end
 
   // Read register at the SRAM pins, then the active weights
-  always_ff @(posedge clk) begin
-    if (strobe_read) begin
-      read_row <= sram_rdata;
-    end
-    if (strobe_load) begin
-      weights <= read_row;
-    end
+  dbf_icg u_gate_read (
+    .clk         (clk),
+    .enable      (strobe_read),
+    .scan_enable (scan_en),
+    .gclk        (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_row <= sram_rdata;
+  end
+
+  dbf_icg u_gate_weights (
+    .clk         (clk),
+    .enable      (strobe_load),
+    .scan_enable (scan_en),
+    .gclk        (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    weights <= read_row;
   end
 
   // Only APB reads load the read-data hold register, so strobes arriving

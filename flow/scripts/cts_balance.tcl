@@ -21,6 +21,9 @@ source $::env(UARU_FLOW)/scripts/cts_latency.tcl
 # so a cell adds its own delay and no more.
 proc ::cts_insert_delay {head count cell} {
   set input [$head findITerm A]
+  if {$input eq "NULL"} {
+    set input [$head findITerm CLK]
+  }
   lassign [::cts_pin_xy $input] x y
   for {set step 0} {$step < $count} {incr step} {
     set feed [$input getNet]
@@ -46,6 +49,9 @@ foreach tree {clk_bs clk_bs_fall clk_d2 clk_d2_fall clk_d4 clk_d4_fall} {
   }
 }
 set divided [lsearch -all -inline -glob [dict keys $trees] clk_d*]
+dict for {name edge} $::cts_gated_trees {
+  dict set trees $name $name
+}
 
 # ============================================================================
 # Root buffers
@@ -122,13 +128,17 @@ proc ::cts_leaf_table {roots corner} {
   return $table
 }
 
-set leaf_roots {clk_bs_tree clk_bs_fall_tree}
+set leaf_roots [concat {clk_bs_tree clk_bs_fall_tree} [dict keys $::cts_gated_trees]]
 set leaves [::cts_leaf_table $leaf_roots $corner]
 set latest [tcl::mathfunc::max {*}[dict values $leaves]]
 puts [format "Leaf balance: %d clk_bs leaves, %.1f to %.1f ps" [dict size $leaves] \
         [tcl::mathfunc::min {*}[dict values $leaves]] $latest]
 set ranked [lsort -real -decreasing -stride 2 -index 1 $leaves]
 puts "Latest leaves: [join [lmap {name time} [lrange $ranked 0 15] {format "%s %.1f" $name $time}] {, }]"
+if {[info exists ::env(UARU_CTS_TRIAL)] && $::env(UARU_CTS_TRIAL) ne ""} {
+  puts "Trial means: [join [lmap {tree name} $trees {format "%s %.1f" $tree [::cts_tree_mean [$block findNet $name] $corner]}] {, }] ps"
+  exit 0
+}
 
 # Cell delays at SS ahead of a leaf buffer, from trial X2. The fine cell is
 # counted with 6 ps to spare, so that no leaf lands more than 6 ps late.
@@ -195,6 +205,10 @@ foreach tree {clk_d2 clk_d2_fall} {
   if {[dict exists $means $tree]} {
     dict set wanted $tree [expr {max([dict get $means $tree], ($bs_mean + $later) / 2)}]
   }
+}
+# A gated tree moves with the clk_bs tree of its edge
+dict for {name edge} $::cts_gated_trees {
+  dict set wanted $name [expr {[dict get $means $name] + [dict get $wanted $edge] - [dict get $means $edge]}]
 }
 set step [dict create $coarse_cell 31.0 $fine_cell 20.0]
 puts "Balance targets: [join [lmap {tree value} $wanted {format "%s %.1f" $tree $value}] {, }] ps"

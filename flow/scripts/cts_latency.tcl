@@ -133,14 +133,14 @@ proc ::cts_tree_mean {root corner} {
 }
 
 # Latencies (ps) of a clock's register pins off the early tap, which is the
-# clk_bs_root net and the clock gate's output
+# clk_bs_root net and the divider's clock gate output
 proc ::cts_latencies {clock corner} {
   sta::worst_slack_cmd max
   set found {}
   foreach pin [all_registers -clock $clock -clock_pins] {
     set net [[sta::sta_to_db_pin $pin] getNet]
     if {$net eq "NULL" || [$net getName] eq "clk_bs_root"
-        || [string match ICG* [[[[$net getFirstOutput] getInst] getMaster] getName]]} {
+        || [string match u_clkgen.* [[[$net getFirstOutput] getInst] getName]]} {
       continue
     }
     set time [::cts_pin_latency $pin $corner]
@@ -152,4 +152,26 @@ proc ::cts_latencies {clock corner} {
     utl::error FLW 946 "cts_latency.tcl: no propagated latency for $clock at $corner"
   }
   return $found
+}
+
+# Output nets of the register banks' clock gates, the divider's and the
+# SRAMs' gates left out
+proc ::cts_gated_nets {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match u_clkgen.* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set macro 0
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] isBlock]} {
+        set macro 1
+      }
+    }
+    if {!$macro} {
+      lappend nets [$net getName]
+    }
+  }
+  return [lsort $nets]
 }

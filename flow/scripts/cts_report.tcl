@@ -30,7 +30,7 @@ foreach corner {slow fast} {
     puts $report [format "%-8s %-7s %7d %8.1f %8.1f %8.1f %8.1f" $corner $clock \
                     [llength $values] $low $mean $high [expr {$high - $low}]]
   }
-  foreach name {clk_bs_tree clk_bs_fall_tree} {
+  foreach name [concat {clk_bs_tree clk_bs_fall_tree} [::cts_gated_nets]] {
     set values [::cts_tree_latencies [[ord::get_db_block] findNet $name] $corner]
     set low  [tcl::mathfunc::min {*}$values]
     set high [tcl::mathfunc::max {*}$values]

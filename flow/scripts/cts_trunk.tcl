@@ -35,10 +35,11 @@ proc ::cts_net_of_pin {pin} {
 # SRAM clock pins
 # ============================================================================
 
-# The tree builder would give the SRAMs a macro tree of their own, clocked
-# well ahead of their registers. Their clock pins are taken off here and
-# put beside a leaf of their register tree in post_cts.tcl.
-set ::cts_sram_pins {}
+# Each SRAM is clocked through its own clock gate. The tree builder would
+# give the gates a macro tree of their own, clocked well ahead of the
+# registers, so their clock pins are taken off here and put beside a leaf
+# of their register tree in post_cts.tcl.
+set ::cts_sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
     continue
@@ -47,16 +48,20 @@ foreach inst [$block getInsts] {
     if {[get_property $pin direction] ne "input" || ![sta::is_clock $pin]} {
       continue
     }
-    set iterm [sta::sta_to_db_pin $pin]
-    set net [$iterm getNet]
-    lappend ::cts_sram_pins [list [$inst getName] [[$iterm getMTerm] getName] [$net getName]]
-    $iterm disconnect
+    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      ::cts_fail "[get_full_name $pin] is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    set clock_pin [$gate findITerm CLK]
+    lappend ::cts_sram_gates [list [$gate getName] [$inst getName] [[$clock_pin getNet] getName]]
+    $clock_pin disconnect
   }
 }
-if {[llength $::cts_sram_pins] != 6} {
-  ::cts_fail "found [llength $::cts_sram_pins] SRAM clock pins, expected 6"
+if {[llength $::cts_sram_gates] != 6} {
+  ::cts_fail "found [llength $::cts_sram_gates] SRAM clock gates, expected 6"
 }
-puts "SRAM clock pins taken off the tree: [llength $::cts_sram_pins]"
+puts "SRAM clock gates taken off the tree: [llength $::cts_sram_gates]"
 
 # ============================================================================
 # Early tap
@@ -200,12 +205,14 @@ set sum_x 0.0
 set sum_y 0.0
 set balanced {}
 set test_inputs {}
+set bank_gates {}
 foreach iterm [$port_net getITerms] {
   if {[$iterm isOutputSignal] || $iterm in $early_pins} {
     continue
   }
   if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
-    ::cts_fail "unexpected clock gate [[$iterm getInst] getName] on clk_bs"
+    lappend bank_gates [$iterm getInst]
+    continue
   }
   if {[get_property [::cts_sta_pin $iterm] is_register_clock]} {
     lappend balanced $iterm
@@ -312,6 +319,45 @@ foreach {name sinks} [list clk_bs_tree $rising clk_bs_fall_tree $falling] {
 puts "clk_bs tree: [llength $rising] rising-edge sinks, [llength $falling] falling-edge sinks"
 lappend ::cts_trunk_nets clk_bs_root clk_bs_tree clk_bs_fall_tree
 
+# Register banks that load only on an enable sit behind clock gates, which
+# stand at the root beside the tree heads. Each gate drives a tree of its
+# own, balanced with the clk_bs tree of its edge in cts_balance.tcl. The
+# tree builder moves each gate to the centre of its bank, and its clock
+# net repair then buffered the trunk end out to the banks, which made
+# every sink later (trial T1). The gates' clock pins are therefore taken
+# off the trunk here and joined to it in post_cts.tcl.
+set ::cts_gated_trees [dict create]
+set ::cts_bank_gates {}
+foreach bank_gate $bank_gates {
+  [$bank_gate findITerm CLK] disconnect
+  lappend ::cts_bank_gates [$bank_gate getName]
+  set output [[$bank_gate findITerm GCLK] getNet]
+  set edges {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {![get_property [::cts_sta_pin $iterm] is_register_clock]} {
+      ::cts_fail "clock gate [$bank_gate getName] drives [[$iterm getInst] getName], which is not a register"
+    }
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^D[HL]Lx} $master]} {
+      continue
+    }
+    lappend edges [expr {[regexp {^(SDFL|DFFL)} $master] ? "clk_bs_fall" : "clk_bs"}]
+  }
+  set edges [lsort -unique $edges]
+  if {[llength $edges] != 1} {
+    ::cts_fail "clock gate [$bank_gate getName] drives registers of both edges"
+  }
+  $output setSigType CLOCK
+  $bank_gate swapMaster [::cts_master $::env(UARU_GATE_CELL)]
+  $bank_gate setLocation $root_x $root_y
+  $bank_gate setPlacementStatus PLACED
+  dict set ::cts_gated_trees [$output getName] [lindex $edges 0]
+  puts "Gated tree [$output getName]: [expr {[llength [$output getITerms]] - 1}] sinks, [lindex $edges 0] edge"
+}
+
 # ============================================================================
 # Divider at the root
 # ============================================================================
@@ -371,7 +417,7 @@ foreach inst [dict values $divider] {
 # it. clk_d4_out leaves through its own buffer, which the clk_d4 tree
 # treats as a sink. The capture buffers' falling-edge write-data registers
 # on clk_d4 get a tree of their own, as on clk_bs.
-set tree_nets [list clk_bs_tree clk_bs_fall_tree]
+set tree_nets [concat [list clk_bs_tree clk_bs_fall_tree] [dict keys $::cts_gated_trees]]
 foreach name {clk_d2 clk_d4} {
   set source [lindex [[sta::find_clock $name] sources] 0]
   set mux [sta::sta_to_db_inst [$source instance]]
@@ -435,3 +481,6 @@ set ::env(CTS_ARGS) [list \
   -buf_list $::env(UARU_CTS_BUFFERS) \
   -root_buf [lindex $::env(UARU_CTS_BUFFERS) end] \
   -clk_nets $tree_nets]
+if {[info exists ::env(UARU_CTS_EXTRA_ARGS)]} {
+  lappend ::env(CTS_ARGS) {*}$::env(UARU_CTS_EXTRA_ARGS)
+}

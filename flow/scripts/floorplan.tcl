@@ -110,6 +110,15 @@ foreach rounding {floor ceil} {
 set die_width  [expr {$core_width  + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
+# The outline was fixed at RTL freeze, and chip integration plans with it
+if {[info exists ::env(UARU_OUTLINE)] && $::env(UARU_OUTLINE) ne ""} {
+  puts "Floorplan: die from the sizing [format %.3f $die_width] x [format %.3f $die_height] um,\
+        replaced by the fixed outline"
+  lassign $::env(UARU_OUTLINE) die_width die_height
+  set core_width  [expr {$die_width  - 2 * $margin}]
+  set core_height [expr {$die_height - 2 * $margin}]
+}
+
 puts "Floorplan: standard cells      [format %10.1f $cell_area] um2"
 puts "Floorplan: flops to scan       [format %10d $flop_count]"
 puts "Floorplan: scan flop growth    [format %10.1f $scan_area] um2 (factor [format %.4f $scan_growth])"

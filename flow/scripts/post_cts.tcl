@@ -5,6 +5,21 @@
 
 source $::env(UARU_FLOW)/scripts/cts_sram.tcl
 
+# Bank clock gates back at the root, behind one buffer on the trunk end.
+# The trunk's wire is resistive, and the gates' 26 fF at its far end made
+# every sink 75 ps later (trial T3).
+set block     [ord::get_db_block]
+set trunk_end [[[$block findInst clk_bs_tree_buf] findITerm A] getNet]
+set gate_feed [::cts_net clk_bs_gates]
+::cts_buffer $::env(UARU_GATE_FEED_CELL) clk_bs_gates_buf {*}$::cts_root $trunk_end $gate_feed
+foreach name $::cts_bank_gates {
+  set gate [$block findInst $name]
+  $gate setLocation {*}$::cts_root
+  [$gate findITerm CLK] connect $gate_feed
+}
+lappend ::cts_trunk_nets clk_bs_gates
+puts "Bank clock gates behind clk_bs_gates_buf on [$trunk_end getName]: [llength $::cts_bank_gates]"
+
 set_propagated_clock [all_clocks]
 source $::env(UARU_FLOW)/scripts/cts_balance.tcl
 

@@ -490,3 +490,9 @@ foreach name [lsort $early] {
 }
 close $out
 puts "scan_stitch: chains written to $path"
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+
+source [file join [file dirname [info script]] spare_cells.tcl]
