@@ -1055,8 +1055,8 @@ table) draw 4.61 mW together, and they are clocked on every clk_bs edge.
 
 Measured on the workload with release 1.1's power settings (func mode, TT,
 the same window), the block must draw at most 42.0 mW in total, 75% of
-release 1.1, and at most 23.18 mW without the SRAMs' macro power, 90% of
-run R4's 25.755 mW. Every other target of this specification stays as it
+release 1.1, and at most 23.179 mW without the SRAMs' macro power, 90% of
+run R4's 25.755 mW (23.1795, rounded down). Every other target of this specification stays as it
 is, the insertion caps, skew limits and hold uncertainty of section 6
 included. The segment budget of section 6.3 stays the guide for building
 the tree. Release 1.1 already missed three of its segments while meeting

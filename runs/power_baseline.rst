@@ -12,8 +12,8 @@ Run record: release 1.1 power baseline (run R4)
 ==============
 
 Release 1.1 (commit 6dcfb03) was signed off in run R4, whose release run
-(``build/signoff/cap_start_release``, kept read-only in
-``/var/cache/uaru_rel11_build``) reported 56.04 mW. Its power check used
+(``build/signoff/cap_start_release`` of the release 1.1 build, kept
+read-only beside this one) reported 56.04 mW. Its power check used
 the first mode (func), the typical corner (TT Liberty, ``TT.spef``) and
 the bench run named workload (``+test=workload +period_ns=0.83334``).
 No ``power.from_ns`` or ``power.to_ns`` is set, so the activity window is
@@ -29,10 +29,11 @@ The breakdown below is the output of
 
 .. code-block:: text
 
-   python3 checks/power_breakdown.py /var/cache/uaru_rel11_build/signoff/cap_start_release \
-       /var/cache/uaru_rel11_build/flow/results/asap7/uaru_dbf/cap_start/6_final.v
+   python3 checks/power_breakdown.py REL11/signoff/cap_start_release \
+       REL11/flow/results/asap7/uaru_dbf/cap_start/6_final.v
 
-which reads ``report.json``, ``power/instances.tsv``, the Liberty list of
+where REL11 is the build folder of release 1.1 (``make cap-start`` at commit
+6dcfb03), which reads ``report.json``, ``power/instances.tsv``, the Liberty list of
 ``power/power.tcl``, the clocks and case analysis of ``power/mode.sdc``,
 the activity and the netlist (8.6 s on one thread). The clock network is
 traced from the SDC's clock ports through buffers, inverters, the clock

@@ -8,8 +8,8 @@
 # tree (6_eco_mode.sdc sources it), and timing comes from the routed
 # design's extracted parasitics (UARU_ECO_SPEF), read into both corners.
 # Setup and hold are repaired with the flow's margins, the new and changed
-# cells are legalized with every other cell locked, every wire is routed
-# again from its guide, and the result is written as
+# cells are legalized with every other cell locked, the nets of changed
+# cells are routed again, and the result is written as
 # 6_1_fill.odb, from which the stock final report and GDS steps go on. The
 # functional SDC of the routed design (6_eco_in.sdc) goes on with it.
 
@@ -38,9 +38,35 @@ proc ::eco_report {label} {
 # Cells before the change
 # ============================================================================
 
+# Signal nets on an instance's pins, pin by pin
+proc ::eco_pin_nets {inst} {
+  set pairs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend pairs [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $pairs
+}
+
 set before {}
+set before_nets {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
+  dict set before_nets [$inst getName] [::eco_pin_nets $inst]
+}
+
+# Wire entries of every routed net, to find the nets that the router
+# changes besides those routed again
+set before_wires {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    dict set before_wires [$net getName] [[$net getWire] count]
+  }
 }
 
 # ============================================================================
@@ -145,39 +171,88 @@ check_placement -verbose
 # Changed cells and wires
 # ============================================================================
 
+# Nets on the pins of new, moved, resized, removed and reconnected cells
 set added 0
 set moved 0
+set reconnected 0
+set changed {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
+  if {[[$inst getMaster] isFiller]} {
+    continue
+  }
   if {[dict exists $before $name]} {
     lassign [dict get $before $name] location master
     if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} {
+      # A cell that stayed but whose pins changed nets (a pin swap, a
+      # buffer put between it and its driver) has its old and new nets
+      # routed again, or its old wire would reach the wrong pin
+      set old_pairs [dict get $before_nets $name]
+      set new_pairs [::eco_pin_nets $inst]
+      if {$old_pairs ne $new_pairs} {
+        incr reconnected
+        foreach {pin net_name} [concat $old_pairs $new_pairs] {
+          dict set changed $net_name 1
+        }
+      }
       continue
     }
     incr moved
   } else {
     incr added
   }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      dict set changed [[$iterm getNet] getName] 1
+    }
+  }
 }
-set removed [expr {[dict size $before] + $added - [llength [$block getInsts]]}]
+set removed 0
+dict for {name nets} $before_nets {
+  if {[$block findInst $name] eq "NULL"} {
+    incr removed
+    foreach {pin net_name} $nets {
+      dict set changed $net_name 1
+    }
+  }
+}
 
-# Every signal and clock wire is routed again from its guide. Rerouting only
-# the nets of the changed cells and their neighbours stopped with DRT-1231
-# in run C3's first ECO and again in run C5's, each time on a pin of a net
-# that was routed again (C5: the SE pin of u_wt2.read_row[242]).
+# Only the changed nets are routed again. Release 1.0's rounds routed every
+# wire again, because rerouting the changed nets alone had stopped with
+# DRT-1231 in runs C3 and C5; the pins then named are listed in
+# UARU_ECO_ACCESS_PINS, and their nets are routed again too.
 set rerouted 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
+dict for {name flag} $changed {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
     continue
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+if {[info exists ::env(UARU_ECO_ACCESS_PINS)] && [file isfile $::env(UARU_ECO_ACCESS_PINS)]} {
+  foreach line [split [read [open $::env(UARU_ECO_ACCESS_PINS)]] "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
+    }
+    set split [string last "/" $line]
+    set inst [$block findInst [string range $line 0 [expr {$split - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm [string range $line [expr {$split + 1}] end]] getNet]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr rerouted
+      puts "ECO net [$net getName] routed again for pin $line"
+    }
   }
 }
-puts "ECO cells: $added added, $moved moved or resized, $removed removed (fillers\
-      included); $rerouted nets to route again"
+puts "ECO cells: $added added, $moved moved or resized, $removed removed, $reconnected\
+      reconnected in place (fillers left out); $rerouted nets to route again"
 global_connect
 
 # ============================================================================
@@ -195,6 +270,24 @@ detailed_route \
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
+
+# Nets that the router changed besides those routed again, clock nets named
+set neighbours 0
+set clock_nets {}
+dict for {name count} $before_wires {
+  if {[dict exists $changed $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net getWire] eq "NULL" || [[$net getWire] count] != $count} {
+    incr neighbours
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend clock_nets $name
+    }
+  }
+}
+puts "ECO router: $neighbours unchanged nets rewired, [llength $clock_nets] of them clock nets\
+      [lrange $clock_nets 0 19]"
 
 estimate_parasitics -global_routing
 ::eco_report "after, changed nets on global-route estimates"
