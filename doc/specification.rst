@@ -788,6 +788,12 @@ A 1.5:1 core of 40,156 um2 is 245.4 x 163.6 um, so the core is about
 245 x 164 um. The first synthesis replaces the estimate, and the outline is
 then derived again by the same rule.
 
+The outline was fixed at RTL freeze at 254.016 x 170.640 um (die), and
+release 2.0 keeps it. Its netlist has fewer cells than release 1.1's, so it
+fills about 51% of the core at placement. On the fixed outline the
+floorplan check judges the die against it and the utilization only against
+the ceiling of 54.5% (53% and the check's tolerance of 1.5 points).
+
 9.2 Regions
 -----------
 

@@ -119,13 +119,21 @@ def load(path, flow_home):
 # Checks
 # ----------------------------------------------------------------------------
 
-def check_outline(block, stage):
+def check_outline(block, stage, settings):
     um = block.getDbUnitsPerMicron()
     die = block.getDieArea()
     core = block.getCoreArea()
     aspect = die.dx() / die.dy()
     judge(abs(aspect - ASPECT) <= ASPECT * ASPECT_TOLERANCE, "die aspect",
           f"{die.dx() / um:.2f} x {die.dy() / um:.2f} um, {aspect:.3f}:1 against {ASPECT}:1")
+
+    # Fixed outline
+    outline = settings.get("UARU_OUTLINE", "").split()
+    if outline:
+        width, height = (float(value) for value in outline)
+        judge(abs(die.dx() / um - width) < 0.001 and abs(die.dy() / um - height) < 0.001,
+              "fixed outline", f"{die.dx() / um:.3f} x {die.dy() / um:.3f} um against "
+              f"{width:.3f} x {height:.3f} um")
 
     cells = 0
     for inst in block.getInsts():
@@ -135,7 +143,13 @@ def check_outline(block, stage):
         cells += master.getWidth() * master.getHeight()
     utilization = cells / (core.dx() * core.dy())
     detail = f"{100 * utilization:.1f}% of {core.dx() / um:.1f} x {core.dy() / um:.1f} um core"
-    if stage in ("floorplan", "place"):
+    # On the fixed outline the utilization follows the netlist, so only its
+    # ceiling is judged
+    if stage in ("floorplan", "place") and outline:
+        judge(utilization <= UTILIZATION + UTILIZATION_TOLERANCE, "utilization",
+              f"{detail}, at most {100 * UTILIZATION:.0f} + {100 * UTILIZATION_TOLERANCE:.1f} "
+              f"on the fixed outline")
+    elif stage in ("floorplan", "place"):
         judge(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization",
               f"{detail}, target {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.1f}")
     else:
@@ -560,7 +574,7 @@ def main():
 
     db, block = load(args.design, flow_home)
     print(f"check_floorplan: {args.design} at stage {stage}")
-    check_outline(block, stage)
+    check_outline(block, stage, settings)
     tables, captures = check_macros(block)
     check_keepouts(block, tables, captures)
     check_pins(block, db.getTech())

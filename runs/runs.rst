@@ -40,39 +40,48 @@ section 4). C5 is the clean rebuild of ``make signoff``
 from placement P9. P1 ran on the draft RTL that commit 67a0704 then
 committed. The runs that decided something have run records of their own
 beside this table (first synthesis, placement, clock tree, routing).
+Release 2.0's runs are on the RTL with clock gates (commit 7a5f92b, the
+same RTL at later commits). T1 to T13 are clock-tree trials on its
+placement, judged by the clock table of the tree stage
+(``runs/power_layout.rst``). L1 ran ``make layout`` and stopped in
+detailed routing when its machine was shut down, so its slack and hold
+are the flow's at global route. L2 is the same rebuild from synthesis on
+a new machine.
 
-==== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========
-Run  RTL      N1    Stage      clk_bs WNS   clk_bs TNS   Worst      Hold   Overfl DRC    Cells  Util.
-                               (ps)         (ps)         other (ps)
-==== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========
-P1   draft    11    placed     -292.8       -235,702     pclk -1800 --     --     --     68,755 52.2%
-P2   67a0704  7     placed     -167.6       -106,780     pclk -1806 --     --     --     64,547 53.7%
-P3   44b7cc3  7     placed     -123.4       -5,830       clk_d4 +63 --     --     --     63,727 53.5%
-P4   6d5232d  7     placed     -15.9        -15.9        clk_d4 +70 --     --     --     64,331 53.6%
-C1   6d5232d  7     glob. rt.  +11.4        0            clk_d4 +16 +19.6  0      --     --     --
-P5   f012cc5  7     placed     -51.1        -7,016       clk_d4 +63 --     --     --     64,631 52.3%
-P6   d11ca34  7     placed     -34.2        -471         clk_d4 +72 --     --     --     63,841 53.5%
-P7   d1562c0  7     placed     -31.6        -60.2        clk_d4 +87 --     --     --     65,342 52.5%
-C2   d1562c0  7     det. rt.   +10.3        0            clk_d4 +44 +5.0   0      12     --     --
-C3   d1562c0  7     GDS        +16.7        0            clk_d4 +56 -46.3  0      0      65,565 53.7%
-P8   7cd783f  7     placed     -29.7        -32.8        clk_d4 +67 --     --     --     64,750 52.3%
-C4   7cd783f  7     GDS, ECO   +16.0        0            clk_d4 +45 +3.8   0      0      66,075 54.2%
-X1   7cd783f  7     tree       --           --           --         --     --     --     --     --
-X2   7cd783f  7     tree       --           --           --         --     --     --     --     --
-X3   7cd783f  7     tree       --           --           --         --     --     --     --     --
-X4   7cd783f  7     tree       --           --           --         --     --     --     --     --
-P9   7cd783f  7     placed     -7.3         -7.3         clk_d4 +65 --     --     --     64,790 52.3%
-X5   7cd783f  7     tree       --           --           --         --     --     --     --     --
-C5   7cd783f  7     GDS, ECO   +21.3        0            clk_d4 +43 +4.1   0      0      67,442 54.4%
-X6   7cd783f  7     tree       --           --           --         --     --     --     --     --
-G0-4 7cd783f  7     grid       --           --           --         --     --     --     --     --
-C6a  7cd783f  7     det. rt.   --           --           --         --     0      --     --     --
-C6   7cd783f  7     GDS, ECO   +18.0        0            --         +3.1   0      0      67,568 54.4%
-R1   b62295a  7     GDS, ECO   +18.0        0            --         +3.1   0      0      67,568 54.4%
-R2   2cca203  7     GDS, ECO   +18.0        0            --         +3.1   0      0      67,568 54.4%
-F1   1de3455  7     func. ECO  -5839.7      -6,725       --         +2.6   0      0      --     --
-F2   bad7495  7     func. ECO  +18.0        0            --         +3.2   0      0      --     --
-F3   11eedec  7     func. ECO  +18.1        0            --         +3.1   0      0      --     --
-R3   6dcfb03  7     GDS, ECO   +18.0        0            --         +3.1   0      0      67,568 54.4%
-R4   6dcfb03  7     func. ECO  +18.1        0            --         +3.1   0      0      --     --
-==== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========
+===== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========
+Run   RTL      N1    Stage      clk_bs WNS   clk_bs TNS   Worst      Hold   Overfl DRC    Cells  Util.
+                                (ps)         (ps)         other (ps)
+===== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========
+P1    draft    11    placed     -292.8       -235,702     pclk -1800 --     --     --     68,755 52.2%
+P2    67a0704  7     placed     -167.6       -106,780     pclk -1806 --     --     --     64,547 53.7%
+P3    44b7cc3  7     placed     -123.4       -5,830       clk_d4 +63 --     --     --     63,727 53.5%
+P4    6d5232d  7     placed     -15.9        -15.9        clk_d4 +70 --     --     --     64,331 53.6%
+C1    6d5232d  7     glob. rt.  +11.4        0            clk_d4 +16 +19.6  0      --     --     --
+P5    f012cc5  7     placed     -51.1        -7,016       clk_d4 +63 --     --     --     64,631 52.3%
+P6    d11ca34  7     placed     -34.2        -471         clk_d4 +72 --     --     --     63,841 53.5%
+P7    d1562c0  7     placed     -31.6        -60.2        clk_d4 +87 --     --     --     65,342 52.5%
+C2    d1562c0  7     det. rt.   +10.3        0            clk_d4 +44 +5.0   0      12     --     --
+C3    d1562c0  7     GDS        +16.7        0            clk_d4 +56 -46.3  0      0      65,565 53.7%
+P8    7cd783f  7     placed     -29.7        -32.8        clk_d4 +67 --     --     --     64,750 52.3%
+C4    7cd783f  7     GDS, ECO   +16.0        0            clk_d4 +45 +3.8   0      0      66,075 54.2%
+X1    7cd783f  7     tree       --           --           --         --     --     --     --     --
+X2    7cd783f  7     tree       --           --           --         --     --     --     --     --
+X3    7cd783f  7     tree       --           --           --         --     --     --     --     --
+X4    7cd783f  7     tree       --           --           --         --     --     --     --     --
+P9    7cd783f  7     placed     -7.3         -7.3         clk_d4 +65 --     --     --     64,790 52.3%
+X5    7cd783f  7     tree       --           --           --         --     --     --     --     --
+C5    7cd783f  7     GDS, ECO   +21.3        0            clk_d4 +43 +4.1   0      0      67,442 54.4%
+X6    7cd783f  7     tree       --           --           --         --     --     --     --     --
+G0-4  7cd783f  7     grid       --           --           --         --     --     --     --     --
+C6a   7cd783f  7     det. rt.   --           --           --         --     0      --     --     --
+C6    7cd783f  7     GDS, ECO   +18.0        0            --         +3.1   0      0      67,568 54.4%
+R1    b62295a  7     GDS, ECO   +18.0        0            --         +3.1   0      0      67,568 54.4%
+R2    2cca203  7     GDS, ECO   +18.0        0            --         +3.1   0      0      67,568 54.4%
+F1    1de3455  7     func. ECO  -5839.7      -6,725       --         +2.6   0      0      --     --
+F2    bad7495  7     func. ECO  +18.0        0            --         +3.2   0      0      --     --
+F3    11eedec  7     func. ECO  +18.1        0            --         +3.1   0      0      --     --
+R3    6dcfb03  7     GDS, ECO   +18.0        0            --         +3.1   0      0      67,568 54.4%
+R4    6dcfb03  7     func. ECO  +18.1        0            --         +3.1   0      0      --     --
+T1-13 7a5f92b  7     tree       --           --           --         --     --     --     --     --
+L1    7a5f92b  7     glob. rt.  +10.1        0            --         +5.9   0      --     --     --
+===== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========
