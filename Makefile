@@ -8,9 +8,10 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/uaru_dbf.toml
 
-.PHONY: all model cases lint bench reset4 gating power-breakdown early check-floorplan scan-shift vt-share ci signoff clean \
+.PHONY: all model cases lint bench reset4 gating power-estimate power-breakdown early check-floorplan scan-shift vt-share ci signoff clean \
         layout eco rename-clashes signoff-record final-checks bad-inputs check-final reset4-netlist vt-share-final clock-table-ss clock-table-ff bump-sources mesh-sources ir-block grid-trial \
-        latency-compare latency-compare-ss latency-compare-ff shift-pairs-ss shift-pairs-ff
+        latency-compare latency-compare-ss latency-compare-ff shift-pairs-ss shift-pairs-ff \
+        hold-margin hold-margin-ss hold-margin-tt hold-margin-ff
 
 all: place
 
@@ -157,7 +158,7 @@ MACRO_LIBS = $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeram_256x64.lib
 corner_libs = $(foreach vt,LVT RVT SLVT,$(sort $(filter-out %FAKE.lib %_250407.lib.gz,$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)))) $(MACRO_LIBS)
 
 final-checks: scan-shift reset4-netlist vt-share-final clock-table-ss clock-table-ff check-final \
-              abstract-check latency-compare shift-pairs-ss shift-pairs-ff
+              abstract-check latency-compare shift-pairs-ss shift-pairs-ff hold-margin
 
 scan-shift: layout
 	$(PYTHON) tests/scan/scan_shift.py $(FINAL).v $(LAYOUT_RESULTS)/scan_chains.txt
@@ -197,6 +198,24 @@ shift-pairs-ss shift-pairs-ff: shift-pairs-%: layout
 	  | tee build/clock_table/$*_shift_pairs.txt; \
 	  exit $${PIPESTATUS[0]}
 
+# Chip-level hold of the views at one corner: the integration notes' margins
+# against the early clock-to-output delays and the hold requirements of the
+# final layout, on the parasitics that the views were written from
+HOLD_MARGIN_VIEWS ?= $(VIEWS)
+hold_margin_run = HOLD_MARGIN_DB=$(FINAL).odb HOLD_MARGIN_SPEF=$(VIEWS_SPEF_$(1)) \
+                  HOLD_MARGIN_SDC=flow/constraints/uaru_dbf_func.sdc HOLD_MARGIN_CORNER=$(1) \
+                  HOLD_MARGIN_LIBS="$(call corner_libs,$(1))" HOLD_MARGIN_NOTES=doc/integration.rst \
+                  HOLD_MARGIN_LIB=$(HOLD_MARGIN_VIEWS)/uaru_dbf_$(shell echo $(1) | tr A-Z a-z).lib
+
+hold-margin: hold-margin-ss hold-margin-tt hold-margin-ff
+
+hold-margin-ss hold-margin-tt hold-margin-ff: hold-margin-%: layout
+	mkdir -p build/hold_margin
+	$(call hold_margin_run,$(shell echo $* | tr a-z A-Z)) \
+	  openroad -exit -no_init -threads 2 checks/hold_margin.tcl 2>&1 \
+	  | grep -v STA-1212 | tee build/hold_margin/$*.txt; \
+	  exit $${PIPESTATUS[0]}
+
 # The clock table's latencies against sign-off's, pin by pin, with the
 # divided clocks defined at the divider registers (func) and at the
 # multiplexers (flow), on the parasitics and timing facts of the last
@@ -220,6 +239,22 @@ latency-compare-ss latency-compare-ff: latency-compare-%: layout
 	    | tee build/latency/$*_$${mode}_compare.txt; \
 	  test $${PIPESTATUS[0]} -eq 0; \
 	done
+
+# Workload power before routing, on placement parasitics. Sign-off's power
+# check simulates the stage's netlist for its activity and then stops at
+# extraction, since nothing is routed, so its verdict is not read; the
+# estimate fails without the activity it writes.
+POWER_STAGE ?= 4_cts
+POWER_OUT    = build/signoff/power_$(POWER_STAGE)
+
+power-estimate:
+	-$(SIGNOFF) run $(CONFIG) --only power -D variant=$(FLOW_VARIANT) -D stage=$(POWER_STAGE) \
+	  -j 4 --out $(POWER_OUT) > build/power_$(POWER_STAGE)_signoff.log 2>&1
+	POWER_DB=$(FLOW_RESULTS)/$(POWER_STAGE).odb POWER_ACTIVITY=$(POWER_OUT)/activity/activity.tcl \
+	POWER_LIBS="$(call corner_libs,TT)" POWER_MACRO_MW=15.0 FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_init -threads 2 checks/power_estimate.tcl 2>&1 \
+	  | tee build/power_$(POWER_STAGE)_estimate.txt; \
+	  exit $${PIPESTATUS[0]}
 
 # Power by clock, unit and Vt from the last sign-off run's power report
 power-breakdown: layout
@@ -254,6 +289,10 @@ bad-inputs: layout latency-compare-ss
 	! $(PYTHON) tests/gating/run_gating.py --patch tests/cases/bad_gating/gate_open.patch \
 	  --work build/bad/gating
 	! $(PYTHON) checks/power_breakdown.py tests/cases/bad_power $(FINAL).v
+	$(call hold_margin_run,SS) HOLD_MARGIN_BEAM=10 \
+	  openroad -exit -no_init -threads 2 checks/hold_margin.tcl > build/bad/hold_margin.txt 2>&1; \
+	  status=$$?; grep '^FAIL' build/bad/hold_margin.txt; \
+	  test $$status -eq 1 && grep -q '^SHORT: east outputs' build/bad/hold_margin.txt
 	$(MAKE) abstract-bad views-sdc-bad
 
 # Hand-off views and the check of their abstract
@@ -281,6 +320,7 @@ eco:
 	  > $(ECO_RESULTS)/6_eco_mode.sdc
 	$(ORFS_BUILT) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) \
 	  UARU_ECO_SPEF=$(ECO_SOURCE)/6_final.spef UARU_ECO_MODE_SDC=$(CURDIR)/flow/constraints/uaru_dbf_$(ECO_MODE).sdc \
+	  UARU_ECO_ACCESS_PINS=$(CURDIR)/flow/eco_access_pins.txt \
 	  RUN_SCRIPT=$(ECO_SCRIPT) \
 	  RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS_BUILT) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

@@ -240,8 +240,8 @@ if {[info exists ::env(UARU_ECO_ACCESS_PINS)] && [file isfile $::env(UARU_ECO_AC
     }
     set split [string last "/" $line]
     set inst [$block findInst [string range $line 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
+    if {$inst eq "NULL" || [$inst findITerm [string range $line [expr {$split + 1}] end]] eq "NULL"} {
+      error "eco: no pin $line in the design"
     }
     set net [[$inst findITerm [string range $line [expr {$split + 1}] end]] getNet]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
