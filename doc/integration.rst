@@ -67,8 +67,9 @@ a small chip that holds only the block, and compares the ``clk_d4_out``
 latency and the worst input and output requirement of each port group with
 flat timing of the routed block at the same corner. Every figure must agree
 within 5 ps. The models hold late delays only, so chip hold on the block's
-outputs read from them is optimistic, and the chip must apply its own
-check derate to the setup and hold arcs.
+outputs read from them is optimistic until the margins of section 7 are
+applied, and the chip must apply its own check derate to the setup and hold
+arcs.
 
 Release 1.1 (the capture start ECO; README, section "Release 1.1") has
 views of its own: ``make cap-start-views`` builds them from the ECO layout
@@ -251,7 +252,57 @@ synchronizer, which sit on an early clk_bs tap and are bypassed in test
 mode. Their faults, about 0.1% of the block's stuck-at fault sites, cannot
 be tested through the chains.
 
-7 Status
+7 Chip-level hold
+=================
+
+The Liberty models give each output one clock-to-output delay, the late
+one, since ``write_timing_model`` writes only the late arrival and an NLDM
+arc holds one delay. A chip that times hold with them takes every output
+as changing later than it can. The hold arcs of the inputs are written for
+an ideal edge at the clock input, while a slower edge at the pin delays
+every capture inside the block.
+
+The chip therefore times hold with the margins of the table below. It
+subtracts the beam margin from every clock-to-output arc of ``beam_out``
+and ``beam_valid``, subtracts the APB margin from those of ``prdata``,
+``pready`` and ``pslverr``, and adds the input margin to every hold arc.
+The arc of ``clk_d4_out`` is the late latency of the forwarded clock, the
+safe side for hold at the channelizer, and takes no margin. The margins
+apply to the bare arcs, before the chip's own derate and uncertainty. The
+input margin holds for a clock edge at the pin no slower than that of a
+BUFx2, the driver of the mode SDC. The chip can apply an output margin as
+hold uncertainty between the clocks of those paths, from ``clk_bs`` to
+``clk_d4_out`` for the beam outputs and from ``pclk`` to ``pclk`` for the
+APB outputs.
+
+The APB outputs need the larger margin because ``prdata`` is a read
+multiplexer, whose shortest path is far shorter than its longest.
+
+The table gives the margins and what the ports need, the largest figure
+of each group, on the routed layout before its timing ECO rounds, with
+extracted parasitics.
+
+====== ====== ====== ====== ====== ====== ======
+\      Margin (ps)          Need (ps)
+------ -------------------- --------------------
+Corner Beam   APB    Inputs Beam   APB    Inputs
+====== ====== ====== ====== ====== ====== ======
+SS     50     220    10     47.6   217.4  5.5
+TT     35     150    5      31.6   148.7  3.5
+FF     25     120    5      23.0   115.3  2.6
+====== ====== ====== ====== ====== ====== ======
+
+``make hold-margin`` checks the table at each corner, in one OpenROAD
+session a corner, on the final layout and the parasitics that the views
+were written from. An output needs its Liberty delay less its early
+arrival, the largest over its arcs and over the loads of its table. An
+input needs its hold requirement with the SDC's driver on the clock
+inputs, less that driver's own delay and less its hold arc. The check
+fails if a margin is smaller than what its ports need, if the
+``clk_d4_out`` arc is below the clock's late latency, or if an arc and a
+timing path of the block do not pair up.
+
+8 Status
 ========
 
 The sign-off status of the block, with every target against its measured
