@@ -316,7 +316,7 @@ eco:
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc
 	cp $(ECO_SOURCE)/6_final.sdc $(ECO_RESULTS)/6_final.sdc
 	cp $(ECO_SOURCE)/scan_chains.txt $(ECO_SOURCE)/1_2_yosys.v $(ECO_RESULTS)/
-	printf 'set ::clock_tree_built 1\nsource $(CURDIR)/flow/constraints/uaru_dbf_$(ECO_SDC).sdc\n' \
+	printf 'set ::clock_tree_built 1\n$(if $(filter shift,$(ECO_MODE)),source $(CURDIR)/flow/constraints/shift_gates.tcl\n)source $(CURDIR)/flow/constraints/uaru_dbf_$(ECO_SDC).sdc\n' \
 	  > $(ECO_RESULTS)/6_eco_mode.sdc
 	$(ORFS_BUILT) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) \
 	  UARU_ECO_SPEF=$(ECO_SOURCE)/6_final.spef UARU_ECO_MODE_SDC=$(CURDIR)/flow/constraints/uaru_dbf_$(ECO_MODE).sdc \
