@@ -302,7 +302,37 @@ fails if a margin is smaller than what its ports need, if the
 ``clk_d4_out`` arc is below the clock's late latency, or if an arc and a
 timing path of the block do not pair up.
 
-8 Status
+8 Spare cells
+=============
+
+Sixty groups of spare cells stand on an even grid of 12 by 8 points over
+the core, off the macros and their keep-outs, for metal-only ECOs. Each
+group holds the cells below and one TIELOx1 cell whose net
+(``spare_N_low``) ties every input of the group low, the spare flop's
+clock and scan enable included. The gates and tie cells are dont_touch, so
+the flow's repair leaves them alone. The spare flops are on no scan chain.
+
+====================== ====== =====================================
+Cell                   Count  Use
+====================== ====== =====================================
+SDFHx1_ASAP7_75t_R     60     scan flop
+NAND2x1_ASAP7_75t_R    60     gate
+NOR2x1_ASAP7_75t_R     60     gate
+INVx2_ASAP7_75t_R      60     inverter
+BUFx4f_ASAP7_75t_R     60     buffer
+AO22x1_ASAP7_75t_R     60     AND-OR
+OAI21x1_ASAP7_75t_R    60     OR-AND-invert
+XOR2x1_ASAP7_75t_R     60     exclusive OR
+TIELOx1_ASAP7_75t_R    60     input tie
+====================== ====== =====================================
+
+The 540 cells are about 0.9% of the block's placed cells. They count in
+its area, utilization and leakage. A spare cell is named
+``spare_N_I``, where N is the group and I the cell's place in the list
+above, and its tie cell ``spare_N_tie``. An ECO that uses a spare cell
+disconnects its inputs from the tie net before it connects them.
+
+9 Status
 ========
 
 The sign-off status of the block, with every target against its measured

@@ -1156,8 +1156,11 @@ HB4xp67 in place of BUFx2                                                       
 Vt and drive strength          up to 0.5          slack on the swapped paths                   no
 ============================== ================== ============================================ ==========
 
-Hold repair added 6,648 BUFx2 cells to release 1.1, nearly all of them on
-scan inputs, and the power listing of run R4 gives them 0.09 mW. Their cost
-is area, so repair may now use the kit's hold buffers, which give more
-delay per cell. Leakage is 0.93 mW at TT in all, so Vt
+Release 1.1's finished layout holds 6,648 BUFx2 hold cells, and the power
+listing of run R4 gives them 0.09 mW. Of the 6,303 placed at its clock
+tree stage, 87% sit on the divided-clock crossings and the outputs, where
+the flow's two-corner timing gives the fast corner the slow corner's
+latency up to the divider, and about 10% on scan inputs. Their cost is
+area, so repair may now use the kit's hold buffers, which give more delay
+per cell. Leakage is 0.93 mW at TT in all, so Vt
 swapping saves little and is left for a later release.
