@@ -46,7 +46,9 @@ placement, judged by the clock table of the tree stage
 (``runs/power_layout.rst``). L1 ran ``make layout`` and stopped in
 detailed routing when its machine was shut down, so its slack and hold
 are the flow's at global route. L2 is the same rebuild from synthesis on
-a new machine.
+a new machine, with the ECO scripts of the commits up to f693d0f, and its
+slack and hold are sign-off's; its cells are the standard cells without
+taps, fillers and decaps.
 
 ===== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========
 Run   RTL      N1    Stage      clk_bs WNS   clk_bs TNS   Worst      Hold   Overfl DRC    Cells  Util.
@@ -84,4 +86,5 @@ R3    6dcfb03  7     GDS, ECO   +18.0        0            --         +3.1   0   
 R4    6dcfb03  7     func. ECO  +18.1        0            --         +3.1   0      0      --     --
 T1-13 7a5f92b  7     tree       --           --           --         --     --     --     --     --
 L1    7a5f92b  7     glob. rt.  +10.1        0            --         +5.9   0      --     --     --
+L2    f693d0f  7     GDS, ECO   +18.8        0            --         +4.8   0      0      60,330 --
 ===== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========

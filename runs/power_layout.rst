@@ -1,0 +1,256 @@
+..
+   ==========================================================================
+   power_layout.rst
+   Release 2.0 layout: gated clock trees, power, hold
+   ==========================================================================
+
+=====================================================
+Run record: release 2.0 layout, trials T1-13, L1, L2
+=====================================================
+
+1 What was run
+==============
+
+Release 2.0 adds clock gates on the six SRAM clocks and on the twelve
+weight-table banks that load only on an enable (specification, section
+15.3), and lays the block out again at the outline of RTL freeze. The RTL
+is that of commit 7a5f92b, unchanged at the later commits of this record.
+
+The clock-tree trials T1 to T13 repeated the tree stage on the placement of
+the gated RTL and were judged by the tree stage's leaf table. Run L1 then
+ran ``make layout`` with the tree of T13 and stopped in detailed routing
+when its machine was shut down. Its logs went with that machine, so only
+the figures noted while it ran are given here. Run L2 is the same ``make
+layout`` from synthesis on a new machine (eight threads, twelve for
+detailed routing), followed by ``make signoff``.
+
+2 Clock-tree trials
+===================
+
+The gated trees needed four changes before the tree stage balanced as
+release 1.1's did. The trials that decided them are listed below.
+
+======= ============================================== ===============================================
+Trial   Change                                         Result at SS, placement parasitics
+======= ============================================== ===============================================
+T1, T2  bank gates hung on the clk_bs trunk            the tree builder moved each gate to its bank
+                                                       and buffered the trunk again
+T3      gate clock pins kept off the tree builder,     26 fF of gate pins at the trunk's far end made
+        hung on the trunk end after it                 every sink about 75 ps later
+T4-T9   one buffer (``clk_bs_gates_buf``) ahead of     divided trees about 130 ps late, from a loop
+        the twelve gates                               variable in the trunk script that overwrote the
+                                                       divider's gate, which then stayed unmoved and
+                                                       not SLVT
+T10     loop fixed, leaf clusters of 60 um             the north-west branch 80 ps late
+T11-T13 leaf clusters of 40 um, clock nets repaired    leaves 220 to 341.5 ps, clk_d2 367.6 ps,
+        after the tree (``-repair_clock_nets``)        clk_d4 411.9 ps
+======= ============================================== ===============================================
+
+T13's settings are those of commit 7a5f92b (``UARU_CTS_CLUSTER_DIAM`` 40,
+``UARU_GATE_FEED_CELL`` BUFx12f). The individual figures of T4 to T9, T11
+and T12 were not kept.
+
+3 Tree stage and global route of L2
+===================================
+
+The tree stage's leaf table of L2 is given below for each gated tree and
+for the free trees, at SS with placement parasitics and clock wires on M5
+(``4_cts_clocks.rpt``). Each gated tree is balanced with the clk_bs tree of
+its edge.
+
+=========================== ======= ====== ========= ========= ========= =======
+Tree                        Edge    Sinks  Min (ps)  Mean (ps) Max (ps)  Spread
+=========================== ======= ====== ========= ========= ========= =======
+clk_bs_tree                 rise    2,860  303.9     333.4     343.7     39.8
+clk_bs_fall_tree            fall    40     328.8     335.7     344.2     15.4
+u_wtN.read_clk, N = 0 to 3  rise    256    325.0     --        345.6     18.9
+u_wtN.u_gate_weights.gclk   rise    256    325.0     --        347.6     18.2
+u_wtN.u_gate_write.gclk     fall    256    320.3     --        344.3     22.5
+clk_d2                      rise    1,936  350.7     361.9     379.9     29.2
+clk_d4                      rise    2,140  386.8     404.8     426.0     39.2
+=========================== ======= ====== ========= ========= ========= =======
+
+Rows for the four tables give the extremes over the four trees. Hold
+repair at the tree stage inserted 3,948 HB4xp67 and 48 BUFx2 cells
+(section 5). At global route L2 had no overflow (15.4% of the routing
+resource used), setup slack of +10.8 ps at SS and hold slack of +4.3 ps at
+FF, both with the flow's margins and both corners loaded.
+
+4 Power
+=======
+
+4.1 Estimate before routing
+---------------------------
+
+``make power-estimate`` lets sign-off's power check simulate the tree
+stage's netlist on the workload, then reads that activity with placement
+parasitics at TT (``checks/power_estimate.tcl``). It groups the instances
+as SRAMs, clock cells (the clock gates and the tree's buffers), registers
+and other logic, and adds the SRAMs' stated 15.0 mW. On L2's tree stage it
+printed:
+
+.. code-block:: text
+
+   macro         0.841 mW
+   clock         4.263 mW
+   register      8.967 mW
+   other         5.582 mW
+   stated       15.000 mW
+   Total 34.654 mW, without the SRAMs 18.812 mW
+
+L1's tree stage gave 34.6 and 18.75 mW by the same method. The same
+estimate on release 1.1's tree stage, rebuilt from commit 6dcfb03 with
+``make cts``, gave 56.147 mW and 25.866 mW without the SRAMs, against run
+R4's sign-off figures of 56.037 and 25.755 mW, so the method read 0.2% and
+0.4% high there. The groups of the two estimates are compared below.
+
+========================= ============ ============ ============
+Group                     Release 1.1  L2           Change
+                          (mW)         (mW)         (mW)
+========================= ============ ============ ============
+SRAMs, Liberty            15.282       0.841        -14.441
+Clock cells               6.576        4.263        -2.313
+Registers                 13.580       8.967        -4.613
+Other logic               5.710        5.582        -0.128
+SRAMs, stated             15.000       15.000       0
+Total                     56.147       34.654       -21.493
+Without the SRAMs         25.866       18.812       -7.054
+========================= ============ ============ ============
+
+The SRAM gates account for the change in the SRAMs' Liberty power, and
+the bank gates for most of the change in registers and clock cells, since
+the banks' clock pins and their former leaf buffers now toggle only with
+their gates. The two layouts differ in every measure at once, so the split
+by measure is an estimate, not a difference of runs that differ in one
+measure alone.
+
+5 Timing ECO and sign-off
+=========================
+
+The functional round first stopped in detailed routing:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_wt1.read_word\[29\]$_DFFE_PP_/SE does not have access point
+
+The pin's net was not among the nets routed again. With it listed in
+``flow/eco_access_pins.txt`` the round routed clean (291 cells added, 5
+moved or resized, 313 reconnected in place, 1,155 nets routed again, 269
+hold buffers). The shift round then crashed while reading the shift
+constraints (signal 11 in ``PathEndLatchCheck::requiredTime``), because
+``scan_en`` holds SE of every clock gate at 1 and OpenSTA passes no edge
+through such a gate. ``flow/constraints/shift_gates.tcl`` sets SE of the
+18 bank and SRAM gates to 0 before the constraints are read, and the same
+read without it crashes again on the functional round's layout. The
+shift round then added 45 cells and routed 188 nets clean. The router
+rewired unchanged clock nets beside the routed nets in both rounds (func:
+``clk_d4_tree``, ``clk_bs_tree``, ``clk_bs_root``, ``clk_bs_gates``;
+shift: ``clk_bs_root``, ``clk_bs_gates``), so the clock nets do not keep
+their wires yet.
+
+``signoff run signoff/uaru_dbf.toml --record`` on the finished layout
+printed SIGNOFF FAIL, with 28 checks passing and ``electrical`` failing:
+
+.. code-block:: text
+
+   fail slew/func/SS: 12 pins over; worst place3276/A 0.5151 ns (at most 0.32), wire9552/Y 0.5086 ns (at most 0.32)
+   fail capacitance/func/SS: 4 pins over; worst wire9552/Y 26.85 fF (at most 23.04), wire9549/Y 26.2 fF (at most 23.04)
+   PASS  slack        33 of 33 items passed, 210 s
+   PASS  power        4 of 4 items passed, 565 s
+   PASS  goals        5 of 5 items passed, 0 s
+
+``wire9552`` and ``wire9549`` are long-wire buffers of the flow's repair
+that came out as HB1xp67 hold cells, since the hold cells are freed for
+every repair step, not only for hold. Setup slack is +18.8 ps (func, SS)
+and hold slack +4.8 ps (FF), worst over both modes and all corners.
+
+The sign-off power and the own estimate are compared below.
+
+========================= ============ ============ ============
+Figure                    R4 sign-off  L2 sign-off  L2 estimate,
+                          (mW)         (mW)         tree stage
+========================= ============ ============ ============
+power_mw                  56.037       34.392       34.654
+macro_power_mw            30.282       15.842       15.841
+power_mw less macro       25.755       18.549       18.812
+clock_power_mw            6.616        4.045        --
+sequential_power_mw       13.557       8.949        --
+combinational_power_mw    5.582        5.555        --
+leakage_power_mw          0.928        0.948        --
+========================= ============ ============ ============
+
+Both goals are met: 34.392 mW against 42.0 mW, and 18.549 mW without the
+SRAMs against 23.179 mW. ``make power-breakdown`` gives 4.005 mW to the
+1,188 tree cells, 0.025 mW to the 19 clock gates, 6.548 mW (estimate) to
+the 10,607 register clock pins and 0.084 mW to the 4,430 hold cells.
+
+The clock table on the extracted layout is given below (``make
+clock-table-ss``, ``clock-table-ff``).
+
+=============== ========= ========= ========= ========= =========
+Clock           Cap (ps)  SS max    SS mean   FF max    FF mean
+=============== ========= ========= ========= ========= =========
+clk_bs          350       356.6     327.6     229.8     211.0
+clk_d2          420       360.4     342.9     233.2     219.5
+clk_d4          420       397.8     376.9     263.1     245.3
+clk_d4_out      420       414.5     414.5     251.4     251.4
+=============== ========= ========= ========= ========= =========
+
+The clk_bs maximum at SS is over its cap by 6.6 ps, on the gated tree of
+``u_wt3.u_gate_weights``, whose registers arrive at 356.0 to 356.6 ps.
+At the tree stage the same tree read 347.6 ps on placement parasitics.
+Every skew and crossing figure is within its 80 ps cap at both corners
+(worst 58.0 ps at SS, clk_bs to clk_d4).
+
+6 Hold buffers and spare cells
+==============================
+
+Hold repair is recorded in ``runs/hold_buffers.rst``. L2's finished
+layout holds 4,430 hold cells, against 6,648 in release 1.1's. Half of
+those at the tree stage come from the flow's two-corner repair of section
+7, which a repair at FF alone would not need.
+
+The 540 spare cells of the integration notes, section 8, are 0.9% of the
+60,330 standard cells of L2 (taps, fillers and decaps left out).
+
+7 Flow timing against sign-off
+==============================
+
+The flow loads the slow and fast corners in one OpenSTA session, and
+sign-off times one corner at a time. The divided clocks are generated
+clocks whose source latency, up to the divider register, is computed once
+for both corners from the slow corner. At the fast corner every clk_d2 and
+clk_d4 sink and the forwarded clock then arrive as late as at SS up to the
+divider. The route stage's clock report of L2 shows it at the port, where
+``clk_d4_out`` arrives at 414.2 ps in both corners:
+
+.. code-block:: text
+
+   slow     clk_d4_out    port             414.2
+   fast     clk_d4_out    port             414.2
+
+A hold check at the fast corner into the divided domains or at
+``clk_d4_out`` therefore sees its capture clock about 150 to 190 ps late.
+L2's route stage read -20.5 ps of hold at ``clk_d4_out`` at FF in the flow
+(worst over both corners, extracted parasitics). Paths launched from the
+divided clocks into clk_bs see the same error as extra margin. The flow's
+repair acts on these figures, so it can add hold buffers that sign-off
+does not need, and it can leave a hold miss on a path launched from a
+divided clock. Sign-off's hold, one corner at a time, is the reference.
+
+8 Not run or not kept
+=====================
+
+The following were not run or did not finish on L2.
+
+* ``make shift-pairs-ss`` and ``shift-pairs-ff`` crashed (signal 11)
+  reading the shift constraints with the gates closed, so shift-mode pair
+  skew was not measured. ``make views`` crashed the same way writing the
+  shift SDC of the views. Both read the constraints before they open the
+  gates.
+* ``make latency-compare-ss`` stopped with the SS clock table; at FF both
+  definitions passed (10,547 pins within 0.001 ps).
+* ``make bad-inputs``, the block-only IR run and the release run from a
+  fresh clone were not run.
+* No run differs from another in one measure alone, so the split of the
+  saving by measure in section 4 is an estimate.
