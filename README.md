@@ -10,16 +10,23 @@ hold 256 beam states each, a sync strobe switches beams in 4 clk_bs cycles,
 two 256x64 buffers capture outputs for array calibration, and an APB3 register
 file runs on its own clock.
 
-![Routed uaru_dbf, run C6](runs/route.png)
+![Routed uaru_dbf, run L2](runs/route.png)
 
-The picture shows the finished layout of run C6 (flow of commit 2a14802,
-after both timing ECO rounds), supplies hidden: the four weight tables along
-the north edge, the two capture buffers in the south, element inputs on the
-west edge, beam outputs on the east edge, APB on the north.
+The picture shows the finished layout of run L2 (release 2.0 work, flow of
+commit f693d0f, after both timing ECO rounds), supplies hidden: the four
+weight tables along the north edge, the two capture buffers in the south,
+element inputs on the west edge, beam outputs on the east edge, APB on the
+north.
 
 ## Status
 
-Figures below are from commit 6dcfb03 and the runs named with them.
+Figures of releases 1.0 and 1.1 are from commit 6dcfb03 and the runs
+named with them. Figures of release 2.0 are from run L2, whose layout and
+sign-off ran with the files of commit f693d0f.
+
+Release 2.0 (power recovery) is open and not signed off: its sign-off run
+fails `electrical`, and its clock table misses the clk_bs cap at SS (see
+the section on release 2.0 below). Both power goals are met.
 
 Release 1.0 is commit b62295a (run R1, `runs/release.rst`). Run R3 rebuilt
 it from a fresh clone with an empty `build/`: `make signoff`, with the
@@ -53,7 +60,7 @@ integration notes, section 3); the shift-pair check on active edges; CI in
 473 s on a fresh clone of cd61ac9 with nothing beside it (598 s on bc97275
 with a release build routing beside it).
 
-Open: the known weaknesses below.
+Open: release 2.0 and the known weaknesses below.
 
 ## Targets and results
 
@@ -131,6 +138,58 @@ R4 (release 1.1, commit 6dcfb03, on run R3's layout), equal to run F3's
 The ECO's cells moved, added and nets rerouted are sign-off's `frozen`
 figures against release 1.0's finished database.
 
+## Release 2.0
+
+Release 2.0 keeps release 1.1's function and outline and adds clock gates
+on the six SRAM clocks and on the twelve weight-table banks that load only
+on an enable (specification, section 15), the kit's hold cells for
+repair, and 540 spare cells (integration notes, section 8). Run L2 built
+it with `make layout` from synthesis and ran `signoff run
+signoff/uaru_dbf.toml --record` and the own checks on it
+(`runs/power_layout.rst`). Power before and after is given below, from
+sign-off at TT on the workload.
+
+| Figure | Release 1.1 (R4) | Release 2.0 (L2) | Goal |
+|---|---|---|---|
+| power_mw | 56.037 | 34.392 | at most 42.0, met |
+| power_mw less macro_power_mw | 25.755 | 18.549 | at most 23.179, met |
+| SRAMs, Liberty part | 15.282 | 0.842 | |
+| Clock tree cells | 6.597 | 4.005 | |
+| Register clock pins (estimate) | 11.136 | 6.548 | |
+| Hold cells | 6,648 cells, 0.090 | 4,430 cells, 0.084 | |
+
+By measure, the SRAM gates save about 14.4 mW and the bank gates about
+6.9 mW (clock pins and their leaf buffers). These splits are estimates
+from the groups of two layouts that differ in every measure, not runs
+that differ in one measure alone.
+
+| Target | Bound | Run L2 | Source |
+|---|---|---|---|
+| Sign-off, func and shift, SS / TT / FF | SIGNOFF PASS | FAIL: 28 checks pass, `electrical` fails (12 slew pins over 320 ps at SS, 4 at TT; 4 capacitance pins over 23.04 fF) | `signoff` |
+| Setup, hold, both modes, all corners | no negative slack | +18.8 ps, +4.8 ps | `signoff` slack |
+| Routing, DRC, LVS, IR | pass | pass | `signoff` |
+| Clock table SS, insertion | 350 / 420 ps | clk_bs 356.6 (over), clk_d2 360.4, clk_d4 397.8, clk_d4_out 414.5 ps | `make clock-table-ss` |
+| Clock table FF, insertion | as above | 229.8, 233.2, 263.1, 251.4 ps | `make clock-table-ff` |
+| Skews and crossings, SS / FF | 80 ps | at most 58.0 / 44.9 ps | `make clock-table-ss/-ff` |
+| clk_bs margin at SS | at least 4.2 ps | -6.6 ps | `make clock-table-ss` |
+| Shift-mode pairs | 80 ps | not measured: the check crashes reading the shift constraints | `make shift-pairs-ss/-ff` |
+| Scan shift, four-state reset, Vt share | pass | pass, pass, 12.78% | own checks |
+| Floorplan check | pass | pass | `flow/check_floorplan.py` |
+| Abstract check, latency comparison at FF | pass | pass; 10,547 pins within 0.001 ps | own checks |
+| Chip-level hold margins | cover every port | pass at SS, TT and FF | `make hold-margin` |
+| Bench, coverage, mutants | pass | pass | `signoff` |
+| CI | about 20 minutes | 896 s on a fresh clone of 063d09c beside a flow run; it failed then on the floorplan check's utilization band, changed in e2839b3 and not rerun in CI | `.ci/run` |
+
+Open for release 2.0, each in `signoff/pending`: the slew and capacitance
+misses (long-wire repair buffers that came out as HB1xp67 hold cells; the
+hold cells must be kept to hold repair), the clk_bs cap at SS (the gated
+tree of `u_wt3.u_gate_weights`), the shift-pair check and the views' shift
+SDC (both crash reading the shift constraints before they open the clock
+gates, as the ECO's shift round did until commit 341cf1b), and the clock
+nets that the ECO's router still rewires. The release run from a fresh
+clone (`make signoff`, then `signoff run signoff/uaru_dbf.toml
+--release`) has not been made.
+
 ## Known weaknesses
 
 - The clk_bs tree meets its cap with 4.4 ps to spare at SS (run C6), less
@@ -170,8 +229,21 @@ figures against release 1.0's finished database.
   fakeram macros have no layout and count by their LEF.
 - Timing of paths through the SRAMs rests on their typical-only Liberty
   views and is an estimate, as `signoff` notes.
-- The Liberty models hold late delays only, so chip hold on the block's
-  outputs read from them is optimistic (integration notes, section 2).
+- The Liberty models hold late delays only. The integration notes,
+  section 7, state the margins that chip hold must take, which `make
+  hold-margin` measures on the routed block.
+- The flow repairs hold with both corners in one session, where a divided
+  clock takes the slow corner's latency up to its divider at the fast
+  corner too. Half of release 2.0's hold cells at the tree stage serve
+  that error (`runs/hold_buffers.rst`), and the flow's final report reads
+  hold misses at `clk_d4_out` that sign-off does not (`runs/power_layout.rst`,
+  section 7).
+- The capture buffers' SRAM gates pass unknown edges right after power-up,
+  since `sram_ce` has no reset, as before gating; `tests/gating` with
+  `--strict-powerup` fails on it.
+- The timing ECO's detailed router rewires unchanged clock root nets
+  beside the nets it routes (run L2: four in the functional round, two in
+  the shift round).
 - The 31 flops of the divider's early tap are on no scan chain, about 0.1%
   of the block's stuck-at fault sites (specification, section 12).
 
@@ -220,15 +292,19 @@ given with release 2.0.
 | `make final-checks` | own checks on the finished layout: scan shift, four-state reset of the netlist, Vt share, floorplan and chains, clock table at SS and FF, abstract check, latency comparison with sign-off, shift-mode pair skew |
 | `make latency-compare` | the clock table's per-register latencies against `signoff`'s, at SS and FF, with the divided clocks at the divider registers and at the multiplexers (after a `signoff run`) |
 | `make shift-pairs-ss`, `make shift-pairs-ff` | register pair skew in shift mode |
+| `make hold-margin` | the chip-level hold margins of the integration notes on the routed block |
+| `make gating` | clock gate edge counts in simulation |
+| `make power-estimate` | workload power of a stage before routing (`POWER_STAGE`, default 4_cts) |
+| `make power-breakdown` | power by clock, unit and Vt from the last sign-off run |
 | `make bad-inputs` | each own check on its deliberate bad input, which must fail |
 | `make ir-block` | the IR check with the supplies fed along every M9 strap |
 | `make bump-sources`, `make mesh-sources` | write the IR feed points (`signoff/uaru_dbf.power.toml` and `uaru_dbf.power_mesh.toml`, generated) |
 | `make grid-trial GRID_PDN=... GRID_VARIANT=...` | the finished layout with its supply grid built again from another script, and the block-only IR run on it |
 | `make runs/route.png` | the layout picture |
 
-A full `make signoff` takes about three hours on this machine: detailed
-routing about 23 minutes at twelve threads and 27 GB, and each ECO round
-about 35 minutes.
+A full `make signoff` takes about three hours on this machine. In run L2,
+`make layout` took about 2 hours to the base layout (detailed routing 65
+minutes at twelve threads and 27 GB) and each ECO round about 50 minutes.
 
 ## Rebuilding releases 1.0 and 1.1
 
