@@ -120,7 +120,7 @@ FINAL = $(LAYOUT_RESULTS)/6_final
 # The finished layout: the flow to GDS, then a timing ECO in each mode
 # (flow/scripts/eco.tcl), functional first
 $(FLOW_RESULTS)/6_final.odb:
-	$(MAKE) finish
+	$(MAKE) finish FLOW_CORES=$(LAYOUT_CORES)
 
 $(FLOW_WORK)/results/asap7/uaru_dbf/eco_func/6_final.odb: $(FLOW_RESULTS)/6_final.odb
 	$(MAKE) eco ECO_FROM=base ECO_VARIANT=eco_func ECO_MODE=func

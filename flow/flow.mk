@@ -8,9 +8,10 @@ FLOW_WORK    ?= $(CURDIR)/build/flow
 FLOW_VARIANT ?= base
 FLOW_CORES   ?= 8
 # The route target and the timing ECO run on ROUTE_CORES; make layout runs
-# every stage up to the finished base layout (ORFS's finish) on FLOW_CORES.
-# Each count repeats exactly.
+# every stage up to the finished base layout (ORFS's finish) on
+# LAYOUT_CORES. Each count repeats exactly.
 ROUTE_CORES  ?= 12
+LAYOUT_CORES ?= 12
 FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/uaru_dbf/$(FLOW_VARIANT)
 FLOW_REPORTS  = $(FLOW_WORK)/reports/asap7/uaru_dbf/$(FLOW_VARIANT)
 

@@ -23,7 +23,6 @@ module dbf_apb_regs
 
   // Reset views
   input  logic         core_rst_n,
-  output logic         p_rst,
   output logic         core_rst,
 
   // Handshakes and held data
@@ -52,6 +51,7 @@ module dbf_apb_regs
   localparam logic [1:0] REPLY = 2'd3;
 
   logic        presetn_synced;
+  logic        p_rst;
   logic        core_rst_synced_n;
   logic [15:0] err_flags_synced;
   logic [2:0]  cap_state_synced;
@@ -63,6 +63,7 @@ module dbf_apb_regs
   logic [31:0] read_data;
   logic [2:0]  decoded_command;
   logic        far_idle;
+  logic        target_idle;
   logic        access;
   logic        zero_wait;
   logic        start;
@@ -172,10 +173,16 @@ module dbf_apb_regs
   // ==========================================================================
 
   // A crossing access starts at its setup phase, or at its access phase when
-  // the setup fell in the last cycle of presetn.
-  assign access    = psel && penable;
-  assign zero_wait = (state == IDLE) && !zero_wait_q && !cross_bs && !cross_d4;
-  assign start     = !p_rst && (state == IDLE) && psel && (cross_bs || cross_d4);
+  // the setup fell in the last cycle of presetn. presetn leaves the request
+  // toggles as they are, so a request that was in flight when it fell may
+  // still await its acknowledge, while the far clock is held by strobes; a
+  // new access waits for it. That request then carries the command that
+  // presetn set, which has no effect.
+  assign access      = psel && penable;
+  assign zero_wait   = (state == IDLE) && !zero_wait_q && !cross_bs && !cross_d4;
+  assign target_idle = cross_d4 ? d4_idle : bs_idle;
+  assign start       = !p_rst && (state == IDLE) && psel && (cross_bs || cross_d4)
+                    && (target_idle || core_rst);
   assign bs_start  = start && cross_bs && !core_rst;
   assign d4_start  = start && cross_d4 && !core_rst;
   assign far_idle  = (command >= CMD_ARM) ? d4_idle : bs_idle;
@@ -322,8 +329,10 @@ module dbf_apb_regs
     end
   end
 
+  // A crossing access that completes while STATUS.CORE_RESET reads 1 ends
+  // with pslverr = 1 and reads 0, whatever its far side did.
   assign pready  = zero_wait_q || (state == REPLY);
-  assign prdata  = (state == REPLY) ? reply_data : quick_data;
-  assign pslverr = (state == REPLY) ? reply_error : quick_error;
+  assign prdata  = (state == REPLY) ? (core_rst ? 32'd0 : reply_data) : quick_data;
+  assign pslverr = (state == REPLY) ? (reply_error || core_rst) : quick_error;
 
 endmodule

@@ -11,6 +11,7 @@ module dbf_clkgen #(
   input  logic       test_mode,
   input  logic       scan_en,
   input  logic       sync_q,
+  input  logic       beam_valid,
   output logic       clk_d2,
   output logic       clk_d4,
   output logic       rst_sync_n,
@@ -29,28 +30,43 @@ module dbf_clkgen #(
   // Reset sequence timing, in clk_bs edges
   // ==========================================================================
 
-  // Edges after bs_rst rises. The counters run on for DRAIN edges so that
-  // the clk_d2 and clk_d4 domains are clocked in reset, stop at the next
-  // wrap, and are then cleared. The divider gate is held open from
-  // DIV_DELAY on, for as long as the divider's reset lasts.
+  // Edges after bs_rst rises, or after the sequence starts again. The
+  // counters run for DRAIN edges so that the clk_d2 and clk_d4 domains are
+  // clocked in reset, stop at the next wrap, and are then cleared. The
+  // divider's reset holds its gate open from DIV_DELAY on, while the
+  // counters are cleared.
   localparam int DRAIN       = 22;
   localparam int DIV_DELAY   = 27;
   localparam int CLEAR_START = 28;
+
+  // The sequence starts again at RESTART_AGE when beam_valid is not seen
+  // at 0 at AGE_TOP, by which the divider's reset has acted, so that the
+  // counters run for DRAIN - RESTART_AGE edges from their cleared state.
+  localparam int AGE_TOP     = 30;
+  localparam int RESTART_AGE = 4;
 
   // Edges after R, the first edge that samples rst_n high
   localparam int RUN_COUNT    = 6;
   localparam int DOMAIN_COUNT = 15;
 
   // beam_valid rises with the first output whose samples all follow the
-  // frame origin, launched at F + 4r + 34
+  // frame origin, launched at F + 4r + 34. advance_count counts the edges
+  // on which the counters advance, from the first one after R + RUN_COUNT,
+  // so a held cycle delays beam_valid as it delays the output.
   localparam int FIRST_OUTPUT = (24 + N1 + 3) / 4;
-  localparam int VALID_COUNT  = 39 + 4 * FIRST_OUTPUT;
+  localparam int VALID_COUNT  = 32 + 4 * FIRST_OUTPUT;
 
-  logic [CLEAR_START:1] reset_age;
+  logic [AGE_TOP:1]   reset_age;
   logic [DIV_DELAY:1] div_age;
+  logic [1:0]         div_tail;
   logic [6:0]         start_count;
+  logic [6:0]         advance_count;
+  logic               pre_run;
+  logic               valid_seen;
+  logic               restarted;
   logic               div_sync_n;
   logic               div_rst;
+  logic               div_release;
   logic               div_enable;
   logic               div_clk;
   logic               div_d2;
@@ -77,9 +93,37 @@ module dbf_clkgen #(
 
   assign bs_rst = !rst_sync_n;
 
-  // Thermometer of reset age, which settles from an unknown start
+  // beam_valid as seen by clk_bs
   always_ff @(posedge clk_bs) begin
-    reset_age <= {reset_age[CLEAR_START-1:1], 1'b1} & {CLEAR_START{bs_rst}};
+    valid_seen <= beam_valid;
+  end
+
+  // Thermometer of reset age, which settles from an unknown start. When
+  // the counters stand cleared with beam_valid not seen at 0, as after a
+  // power-up that finds the thermometer full or the counters stopped, the
+  // sequence starts again, so that clk_d4 clocks the output register in
+  // reset. An unknown beam_valid starts it again as well.
+  always_ff @(posedge clk_bs) begin
+    if (!bs_rst) begin
+      reset_age <= '0;
+    end else if (reset_age[AGE_TOP] && !valid_seen) begin
+      reset_age <= {reset_age[AGE_TOP-1:1], 1'b1};
+    end else if (reset_age[AGE_TOP]) begin
+      reset_age <= AGE_TOP'((1 << RESTART_AGE) - 1);
+    end else begin
+      reset_age <= {reset_age[AGE_TOP-1:1], 1'b1};
+    end
+  end
+
+  // Set when the sequence starts again, until rst_n is released
+  always_ff @(posedge clk_bs) begin
+    if (!bs_rst) begin
+      restarted <= 1'b0;
+    end else if (reset_age[AGE_TOP] && !valid_seen) begin
+      restarted <= restarted;
+    end else if (reset_age[AGE_TOP]) begin
+      restarted <= 1'b1;
+    end
   end
 
   assign stopping     = reset_age[DRAIN];
@@ -93,6 +137,17 @@ module dbf_clkgen #(
     end
   end
 
+  // After R and before the counters start, they are held at 0
+  assign pre_run = !bs_rst && (start_count < 7'(RUN_COUNT));
+
+  always_ff @(posedge clk_bs) begin
+    if (bs_rst || pre_run) begin
+      advance_count <= '0;
+    end else if (advance && (advance_count != 7'd127)) begin
+      advance_count <= advance_count + 7'd1;
+    end
+  end
+
   // ==========================================================================
   // Phase counter and strobe hold
   // ==========================================================================
@@ -101,15 +156,24 @@ module dbf_clkgen #(
   // sync_q is already held at 0 in reset
   assign strobe  = sync_q && run;
 
-  // In reset the counters run on until the phase wraps to 0, so that no
-  // divided clock phase is cut short, and stop there.
+  // In reset the counters run on until DRAIN, then until the phase wraps
+  // to 0, so that no divided clock phase is cut short, and stop there.
+  // When the sequence starts again, they start from their cleared state.
   always_comb begin
     if (clear) begin
       run_next = 1'b0;
     end else if (stopping && advance && (ph == 2'd3)) begin
       run_next = 1'b0;
+    end else if (bs_rst && !stopping) begin
+      if (!restarted) begin
+        run_next = run;
+      end else begin
+        run_next = 1'b1;
+      end
     end else if (start_count == 7'(RUN_COUNT)) begin
       run_next = 1'b1;
+    end else if (pre_run) begin
+      run_next = 1'b0;
     end else begin
       run_next = run;
     end
@@ -122,7 +186,7 @@ module dbf_clkgen #(
   always_ff @(posedge clk_bs) begin
     run <= run_next;
 
-    if (clear) begin
+    if (clear || pre_run) begin
       ph     <= 2'd0;
       target <= 2'd0;
     end else begin
@@ -139,7 +203,7 @@ module dbf_clkgen #(
   end
 
   assign phase   = ph;
-  assign ph_next = clear ? 2'd0 : (advance ? ph + 2'd1 : ph);
+  assign ph_next = (clear || pre_run) ? 2'd0 : (advance ? ph + 2'd1 : ph);
   assign pair_en = ph_next[0];
 
   // ==========================================================================
@@ -152,7 +216,7 @@ module dbf_clkgen #(
     if (pair_en) begin
       pair_sel   <= (ph_next == 2'd3);
       rst_launch <= bs_rst || (start_count < 7'(DOMAIN_COUNT));
-      frame_go   <= !bs_rst && (start_count >= 7'(VALID_COUNT));
+      frame_go   <= !bs_rst && (advance_count >= 7'(VALID_COUNT));
     end
   end
 
@@ -169,12 +233,11 @@ module dbf_clkgen #(
   // ==========================================================================
 
   // The divider sits on an early clk_bs tap, so it has its own reset
-  // synchronizer and takes nothing from balanced registers but the gate
-  // enable. Its reset is delayed past the latest stop edge, where the
-  // divider already stands at its reset value, and holds the gate open
-  // while it lasts. A window taken from reset_age instead (commit d1562c0)
-  // depended on the thermometer's power-up content and could leave the
-  // divider out of phase after reset (tests/reset4/powerup_divider.v).
+  // synchronizer. Its reset needs both that synchronizer's age past the
+  // latest stop edge and the balanced counters cleared, where the divider
+  // already stands at its reset value, and holds the gate open while it
+  // lasts. For two edges after the synchronizer releases, the divider is
+  // held at its reset value once more, before the counters start.
   dbf_sync u_sync_div (
     .clk (clk_bs),
     .d   (rst_n),
@@ -183,10 +246,12 @@ module dbf_clkgen #(
 
   // Kept apart from reset_age, which synthesis would otherwise merge it into
   (* keep *) always_ff @(posedge clk_bs) begin
-    div_age <= {div_age[DIV_DELAY-1:1], 1'b1} & {DIV_DELAY{!div_sync_n}};
+    div_age  <= {div_age[DIV_DELAY-1:1], 1'b1} & {DIV_DELAY{!div_sync_n}};
+    div_tail <= {div_tail[0], !div_sync_n};
   end
 
-  assign div_rst    = div_age[DIV_DELAY];
+  assign div_release = div_sync_n && (div_tail != 2'b00);
+  assign div_rst     = (div_age[DIV_DELAY] && clear) || div_release;
   assign div_enable = advance || div_rst;
 
   dbf_icg u_icg (
@@ -229,7 +294,10 @@ module dbf_clkgen #(
   logic [2:0] d4_length;
   logic       d4_last;
 
-  assign checks_on = !test_mode && !clear;
+  // Checked while the divider is in step with the phase counter, which it is
+  // from the first divider reset with the counters cleared on; a power-up
+  // state may find them apart until then.
+  assign checks_on = !test_mode && !clear && (ph == {div_d4, !div_d2});
 
   // Divider locked to the phase counter
   always @(negedge clk_bs) begin

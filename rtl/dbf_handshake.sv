@@ -6,7 +6,6 @@
 module dbf_handshake (
   // Sending side
   input  logic send_clk,
-  input  logic send_rst,
   input  logic send_far_rst,
   input  logic send_start,
   output logic send_idle,
@@ -31,9 +30,12 @@ module dbf_handshake (
   // ==========================================================================
 
   // The toggle returns to idle while the far side is seen in reset, because
-  // the far side clears its acknowledge in reset.
+  // the far side clears its acknowledge in reset. The sending side's own
+  // reset leaves it as it is: the receiving side copies it while it sees
+  // that reset, and a receiver whose clock is held never sees the reset, so
+  // its acknowledge still matches the toggle afterwards.
   always_ff @(posedge send_clk) begin
-    if (send_rst || send_far_rst) begin
+    if (send_far_rst) begin
       req_toggle <= 1'b0;
     end else if (send_start) begin
       req_toggle <= !req_toggle;

@@ -47,7 +47,6 @@ module uaru_dbf #(
   logic         bs_rst;
   logic         d2_rst;
   logic         d4_rst;
-  logic         p_rst;
   logic         core_rst;
 
   // Phase and strobe
@@ -124,6 +123,7 @@ module uaru_dbf #(
     .test_mode     (test_mode),
     .scan_en       (scan_en),
     .sync_q        (sync_q),
+    .beam_valid    (beam_valid),
     .clk_d2        (clk_d2),
     .clk_d4        (clk_d4),
     .rst_sync_n    (rst_sync_n),
@@ -456,7 +456,6 @@ module uaru_dbf #(
     .pready       (pready),
     .pslverr      (pslverr),
     .core_rst_n   (rst_sync_n),
-    .p_rst        (p_rst),
     .core_rst     (core_rst),
     .bs_start     (bs_start),
     .bs_idle      (bs_idle),
@@ -477,7 +476,6 @@ module uaru_dbf #(
 
   dbf_handshake u_hs_bs (
     .send_clk     (pclk_int),
-    .send_rst     (p_rst),
     .send_far_rst (core_rst),
     .send_start   (bs_start),
     .send_idle    (bs_idle),
@@ -490,7 +488,6 @@ module uaru_dbf #(
 
   dbf_handshake u_hs_d4 (
     .send_clk     (pclk_int),
-    .send_rst     (p_rst),
     .send_far_rst (core_rst),
     .send_start   (d4_start),
     .send_idle    (d4_idle),
