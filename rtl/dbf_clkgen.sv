@@ -33,8 +33,7 @@ module dbf_clkgen #(
   // Edges after bs_rst rises, or after the sequence starts again. The
   // counters run for DRAIN edges so that the clk_d2 and clk_d4 domains are
   // clocked in reset, stop at the next wrap, and are then cleared. The
-  // divider's reset holds its gate open from DIV_DELAY on, while the
-  // counters are cleared.
+  // divider's own reset acts from DIV_DELAY on.
   localparam int DRAIN       = 22;
   localparam int DIV_DELAY   = 27;
   localparam int CLEAR_START = 28;
@@ -57,7 +56,7 @@ module dbf_clkgen #(
   localparam int VALID_COUNT  = 32 + 4 * FIRST_OUTPUT;
 
   logic [AGE_TOP:1]   reset_age;
-  logic [DIV_DELAY:1] div_age;
+  logic [DIV_DELAY+1:1] div_age;
   logic [1:0]         div_tail;
   logic [6:0]         start_count;
   logic [6:0]         advance_count;
@@ -67,6 +66,8 @@ module dbf_clkgen #(
   logic               div_sync_n;
   logic               div_rst;
   logic               div_release;
+  logic               div_load;
+  logic               div_at_reset;
   logic               div_enable;
   logic               div_clk;
   logic               div_d2;
@@ -233,11 +234,13 @@ module dbf_clkgen #(
   // ==========================================================================
 
   // The divider sits on an early clk_bs tap, so it has its own reset
-  // synchronizer. Its reset needs both that synchronizer's age past the
-  // latest stop edge and the balanced counters cleared, where the divider
-  // already stands at its reset value, and holds the gate open while it
-  // lasts. For two edges after the synchronizer releases, the divider is
-  // held at its reset value once more, before the counters start.
+  // synchronizer and takes nothing from balanced registers but the gate
+  // enable. From DIV_DELAY on, past the latest stop edge, the gate opens on
+  // extra edges until the divider stands at its reset value, where a
+  // counter stopped at the wrap leaves it, so it keeps step with the
+  // counters whenever they advance, also when the sequence starts again.
+  // The divider is loaded with its reset value once, at DIV_DELAY, and on
+  // the two edges after the synchronizer releases.
   dbf_sync u_sync_div (
     .clk (clk_bs),
     .d   (rst_n),
@@ -246,13 +249,27 @@ module dbf_clkgen #(
 
   // Kept apart from reset_age, which synthesis would otherwise merge it into
   (* keep *) always_ff @(posedge clk_bs) begin
-    div_age  <= {div_age[DIV_DELAY-1:1], 1'b1} & {DIV_DELAY{!div_sync_n}};
+    div_age  <= {div_age[DIV_DELAY:1], 1'b1} & {(DIV_DELAY + 1){!div_sync_n}};
     div_tail <= {div_tail[0], !div_sync_n};
   end
 
-  assign div_release = div_sync_n && (div_tail != 2'b00);
-  assign div_rst     = (div_age[DIV_DELAY] && clear) || div_release;
-  assign div_enable = advance || div_rst;
+  assign div_release  = div_sync_n && (div_tail != 2'b00);
+  assign div_rst      = div_age[DIV_DELAY];
+  assign div_at_reset = div_d2 && !div_d4;
+
+  always_comb begin
+    if (div_release) begin
+      div_load = 1'b1;
+    end else if (div_age[DIV_DELAY+1]) begin
+      div_load = 1'b0;
+    end else if (div_age[DIV_DELAY]) begin
+      div_load = 1'b1;
+    end else begin
+      div_load = 1'b0;
+    end
+  end
+
+  assign div_enable = advance || div_load || (div_rst && !div_at_reset);
 
   dbf_icg u_icg (
     .clk         (clk_bs),
@@ -263,7 +280,7 @@ module dbf_clkgen #(
 
   // div_d2 holds the inverted count LSB, so count 0 gives clk_d2 high
   always_ff @(posedge div_clk) begin
-    if (div_rst) begin
+    if (div_load) begin
       div_d2 <= 1'b1;
       div_d4 <= 1'b0;
     end else begin
