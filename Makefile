@@ -46,6 +46,8 @@ reset4:
 	$(PYTHON) tests/reset4/run_reset4.py
 	$(PYTHON) tests/reset4/run_reset4.py --state tests/reset4/powerup_divider.v \
 	  --work build/reset4_powerup
+	$(PYTHON) tests/reset4/run_reset4.py --state tests/reset4/powerup_valid.v \
+	  --work build/reset4_valid
 
 # ----------------------------------------------------------------------------
 # Physical flow
@@ -267,8 +269,15 @@ power-breakdown: layout
 bad-inputs: layout latency-compare-ss
 	mkdir -p build/bad
 	! $(PYTHON) checks/vt_share.py tests/cases/bad_vt_share/netlist.v
-	! $(PYTHON) tests/reset4/run_reset4.py --patch tests/cases/bad_reset4/divider_no_clear.patch \
-	  --work build/bad/reset4
+	$(PYTHON) tests/reset4/run_reset4.py --patch tests/cases/bad_reset4/divider_no_clear.patch \
+	  --work build/bad/reset4 > build/bad/reset4.txt; \
+	  status=$$?; tail -n 1 build/bad/reset4.txt; \
+	  test $$status -eq 1 && grep -q '^FAIL: .*clk_d4_out unknown' build/bad/reset4.txt
+	$(PYTHON) tests/reset4/run_reset4.py --state tests/reset4/powerup_valid.v \
+	  --patch tests/cases/bad_reset4/valid_no_restart.patch \
+	  --work build/bad/reset4_valid > build/bad/reset4_valid.txt; \
+	  status=$$?; tail -n 1 build/bad/reset4_valid.txt; \
+	  test $$status -eq 1 && grep -q '^FAIL: .*beam_valid 1 at' build/bad/reset4_valid.txt
 	$(PYTHON) tests/scan/break_chain.py $(FINAL).v build/bad/broken_chain.v \
 	  --chains $(LAYOUT_RESULTS)/scan_chains.txt
 	! $(PYTHON) tests/scan/scan_shift.py build/bad/broken_chain.v $(LAYOUT_RESULTS)/scan_chains.txt \

@@ -6,9 +6,9 @@
 // A legal power-up state: both rst_n synchronizers low, so that the block
 // is in reset from the first edge, the reset and divider age thermometers
 // all ones, and the divider one step out of phase with the phase counter.
-// The reset that follows must bring the divider back into phase. On the RTL
-// of commit d1562c0 it did not: the clock gate opened for the divider's
-// clear only in a window that these thermometers skip.
+// The reset that follows must bring the divider back into phase. With the
+// thermometers full from the start, a divider clear that waits for a window
+// of the reset age never comes.
 
 module powerup_state;
   initial begin

@@ -17,9 +17,6 @@ module reset4_tb;
   localparam int  RST_CYCLES      = 60;
   localparam int  PRESET_CYCLES   = 5;
 
-  // The clk_d4 domain may leave reset 8 edges after the frame origin R+8 at
-  // the earliest, so every sample from edge R+16 on is judged.
-  localparam int  CHECK_FROM      = 16;
   localparam int  VALID_TIMEOUT   = 400;
   localparam int  TAIL_EDGES      = 32;
 
@@ -124,18 +121,28 @@ module reset4_tb;
   // ==========================================================================
   int edge_count   = 0;
   int release_edge = -1;
-  int valid_edge   = -1;
 
+  // Counted with blocking assignments, so that a clk_d4_out edge launched
+  // by a clk_bs edge already sees that edge counted.
   always @(posedge clk_bs) begin
-    edge_count <= edge_count + 1;
     if (release_edge < 0 && rst_n === 1'b1) begin
-      release_edge <= edge_count;
+      release_edge = edge_count;
     end
+    edge_count = edge_count + 1;
   end
+
+  function automatic int from_release();
+    return edge_count - 1 - release_edge;
+  endfunction
 
   // ==========================================================================
   // Control outputs
   // ==========================================================================
+
+  // Every control output must be known at every clk_bs falling edge from R,
+  // the first clk_bs edge that samples rst_n high. At every clk_d4_out
+  // rising edge from R, beam_valid must be known, and 0 until its first
+  // rise after R.
   localparam int SIGNALS = 6;
 
   string names [SIGNALS] = '{"beam_valid", "clk_d4_out", "pready", "pslverr",
@@ -143,8 +150,6 @@ module reset4_tb;
   int    samples [SIGNALS];
   int    unknown [SIGNALS];
   int    first_unknown [SIGNALS];
-  logic  checking = 1'b0;
-  int    d4_rises = 0;
 
   initial begin
     for (int index = 0; index < SIGNALS; index++) begin
@@ -159,20 +164,20 @@ module reset4_tb;
     if (!known) begin
       unknown[index]++;
       if (first_unknown[index] < 0) begin
-        first_unknown[index] = edge_count - 1 - release_edge;
+        first_unknown[index] = from_release();
       end
     end
   endfunction
 
-  // Sampled between clk_bs edges, away from every register update. The last
-  // rising edge is edge_count - 1, counted from R.
+  // Sampled between clk_bs edges, away from every register update
+  int   first_sample = -1;
+  int   valid_edge   = -1;
+  logic valid_low    = 1'b0;
+
   always @(negedge clk_bs) begin
-    if (release_edge >= 0 && edge_count - 1 - release_edge >= CHECK_FROM) begin
-      checking = 1'b1;
-    end
-    if (checking) begin
-      if (valid_edge < 0 && beam_valid === 1'b1) begin
-        valid_edge = edge_count - 1 - release_edge;
+    if (release_edge >= 0) begin
+      if (first_sample < 0) begin
+        first_sample = from_release();
       end
       sample(0, !$isunknown(beam_valid));
       sample(1, !$isunknown(clk_d4_out));
@@ -182,12 +187,51 @@ module reset4_tb;
         sample(4, !$isunknown(prdata));
       end
       sample(5, !$isunknown(scan_out));
+
+      // First rise after R, from a 0 seen after R
+      if (beam_valid === 1'b0) begin
+        valid_low = 1'b1;
+      end else if (valid_edge < 0 && valid_low && beam_valid === 1'b1) begin
+        valid_edge = from_release();
+      end
     end
   end
 
+  // ==========================================================================
+  // beam_valid at clk_d4_out
+  // ==========================================================================
+  int d4_rises         = 0;
+  int d4_before        = 0;
+  int d4_unknown       = 0;
+  int d4_early         = 0;
+  int first_d4         = -1;
+  int first_unknown_d4 = -1;
+  int first_early_d4   = -1;
+
+  // beam_valid read here still holds its value from before the edge, since
+  // the output register updates later (NBA region in the RTL, 10 ps flop
+  // delay in the netlist). Rising events to or from unknown count as well.
   always @(posedge clk_d4_out) begin
-    if (checking) begin
+    if (release_edge >= 0) begin
       d4_rises++;
+      if (first_d4 < 0) begin
+        first_d4 = from_release();
+      end
+      if (valid_edge < 0) begin
+        d4_before++;
+      end
+
+      if ($isunknown(beam_valid)) begin
+        d4_unknown++;
+        if (first_unknown_d4 < 0) begin
+          first_unknown_d4 = from_release();
+        end
+      end else if (beam_valid && valid_edge < 0) begin
+        d4_early++;
+        if (first_early_d4 < 0) begin
+          first_early_d4 = from_release();
+        end
+      end
     end
   end
 
@@ -203,9 +247,15 @@ module reset4_tb;
     repeat (TAIL_EDGES) @(posedge clk_bs);
 
     $display("RESET4 release_edge %0d", release_edge);
-    $display("RESET4 check_from %0d", CHECK_FROM);
+    $display("RESET4 first_sample %0d", first_sample);
     $display("RESET4 valid_edge %0d", valid_edge);
     $display("RESET4 d4_rises %0d", d4_rises);
+    $display("RESET4 d4_before %0d", d4_before);
+    $display("RESET4 first_d4 %0d", first_d4);
+    $display("RESET4 d4_unknown %0d", d4_unknown);
+    $display("RESET4 d4_early %0d", d4_early);
+    $display("RESET4 first_unknown_d4 %0d", first_unknown_d4);
+    $display("RESET4 first_early_d4 %0d", first_early_d4);
     for (int index = 0; index < SIGNALS; index++) begin
       $display("RESET4 signal %s %0d %0d %0d", names[index], samples[index],
                unknown[index], first_unknown[index]);

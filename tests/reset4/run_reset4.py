@@ -19,6 +19,8 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
 BENCH = os.path.join(HERE, "reset4_tb.sv")
 SIGNALS = ["beam_valid", "clk_d4_out", "pready", "pslverr", "prdata", "scan_out"]
+VALUES = ["release_edge", "first_sample", "valid_edge", "d4_rises", "d4_before", "first_d4",
+          "d4_unknown", "d4_early", "first_unknown_d4", "first_early_d4"]
 
 
 def patched_copy(root, patch, work):
@@ -30,7 +32,10 @@ def patched_copy(root, patch, work):
         target = os.path.join(copy, name)
         os.makedirs(os.path.dirname(target), exist_ok=True)
         shutil.copy(os.path.join(root, name), target)
-    result = subprocess.run(["patch", "-p1", "--forward", "--batch", "-i", os.path.abspath(patch)],
+    # No fuzz, so that a patch left behind by the RTL fails here instead of
+    # landing on nearby lines
+    result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--fuzz=0",
+                             "-i", os.path.abspath(patch)],
                             cwd=copy, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout + result.stderr)
@@ -80,27 +85,31 @@ def read_report(output):
         if match and assertions and assertions[-1][1] is None:
             assertions[-1][1] = int(match.group(1))
             continue
-        match = re.match(r"^RESET4 (release_edge|check_from|valid_edge|d4_rises) (-?\d+)$", line)
-        if match:
+        match = re.match(r"^RESET4 (\w+) (-?\d+)$", line)
+        if match and match.group(1) in VALUES and match.group(1) not in values:
             values[match.group(1)] = int(match.group(2))
             continue
         match = re.match(r"^RESET4 signal (\w+) (\d+) (\d+) (-?\d+)$", line)
-        if match:
+        if match and match.group(1) in SIGNALS and match.group(1) not in signals:
             signals[match.group(1)] = tuple(int(field) for field in match.groups()[1:])
             continue
-        if line == "RESET4 end":
+        if line == "RESET4 end" and not ended:
             ended = True
             continue
         fail(f"unparsed simulation line: {line}")
     if not ended:
         fail("the simulation ended before its report")
-    for key in ("release_edge", "check_from", "valid_edge", "d4_rises"):
+    for key in VALUES:
         if key not in values:
             fail(f"report line {key} is missing")
     for name in SIGNALS:
         if name not in signals:
             fail(f"report line for {name} is missing")
     return values, signals, assertions
+
+
+def edge_text(edge, none="-"):
+    return f"R+{edge}" if edge >= 0 else none
 
 
 def main():
@@ -163,26 +172,47 @@ def main():
 
     # Table
     print(f"Four-state reset simulation of {source}")
-    print(f"Edges counted from R, the first clk_bs edge that samples rst_n high, "
-          f"judged from R+{values['check_from']}")
+    print("Edges counted from R, the first clk_bs edge that samples rst_n high")
+    print(f"Outputs sampled at every clk_bs falling edge from R+{values['first_sample']}")
     print(f"{'Output':<12}{'Samples':>9}{'Unknown':>9}{'First unknown':>15}")
     problems = []
+    if values["first_sample"] != 0:
+        problems.append(f"outputs sampled from R+{values['first_sample']}, not from R")
     for name in SIGNALS:
         count, unknown, first = signals[name]
-        first_text = f"R+{first}" if first >= 0 else "-"
-        print(f"{name:<12}{count:>9}{unknown:>9}{first_text:>15}")
+        print(f"{name:<12}{count:>9}{unknown:>9}{edge_text(first):>15}")
         if count == 0:
             problems.append(f"{name} was never sampled")
         if unknown:
             problems.append(f"{name} unknown in {unknown} of {count} samples")
-    valid_text = f"R+{values['valid_edge']}" if values["valid_edge"] >= 0 else "never"
-    print(f"{'beam_valid rises':<21}{valid_text:>24}")
-    print(f"{'clk_d4_out rising edges':<30}{values['d4_rises']:>15}")
+    print()
+
+    # beam_valid at clk_d4_out
+    rows = [
+        ("beam_valid rises", edge_text(values["valid_edge"], "never")),
+        ("clk_d4_out rising edges from R", values["d4_rises"]),
+        ("  first", edge_text(values["first_d4"])),
+        ("  before beam_valid rises", values["d4_before"]),
+        ("  beam_valid unknown", values["d4_unknown"]),
+        ("    first", edge_text(values["first_unknown_d4"])),
+        ("  beam_valid 1 before it rises", values["d4_early"]),
+        ("    first", edge_text(values["first_early_d4"])),
+    ]
+    for label, value in rows:
+        print(f"{label:<33}{value:>12}")
     if values["valid_edge"] < 0:
-        problems.append("beam_valid never rose")
+        problems.append("beam_valid never rose from 0 after R")
     if values["d4_rises"] == 0:
-        problems.append("clk_d4_out never rose")
-    print(f"{'RTL assertions failed':<30}{len(assertions):>15}")
+        problems.append("clk_d4_out never rose after R")
+    if values["d4_unknown"]:
+        problems.append(f"beam_valid unknown at {values['d4_unknown']} of {values['d4_rises']} "
+                        f"clk_d4_out rising edges, first at R+{values['first_unknown_d4']}")
+    if values["d4_early"]:
+        problems.append(f"beam_valid 1 at {values['d4_early']} of {values['d4_before']} "
+                        f"clk_d4_out rising edges before it rises, first at R+{values['first_early_d4']}")
+    print()
+
+    print(f"{'RTL assertions failed':<33}{len(assertions):>12}")
     for place, time in assertions[:10]:
         print(f"  {place} at {time} ps")
     if assertions:
@@ -190,7 +220,7 @@ def main():
 
     if problems:
         fail("; ".join(problems))
-    print("PASS: no control output unknown after reset")
+    print("PASS: no control output unknown from R, beam_valid 0 at clk_d4_out until it rises")
 
 
 if __name__ == "__main__":
