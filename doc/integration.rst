@@ -72,9 +72,9 @@ applied, and the chip must apply its own check derate to the setup and hold
 arcs.
 
 Release 1.1 (the capture start ECO; README, section "Release 1.1") has
-views of its own: ``make cap-start-views`` builds them from the ECO layout
-into ``build/views_cap_start/``, and ``views/cap_start/`` holds its
-committed LEF and Liberty. Its LEF equals release 1.0's but for the header
+views of its own, at commit 6dcfb03: there ``make cap-start-views`` builds
+them from the ECO layout into ``build/views_cap_start/``, and
+``views/cap_start/`` holds its committed LEF and Liberty. Its LEF equals release 1.0's but for the header
 line. Its Liberty differs from release 1.0's at the APB inputs whose decode
 the ECO changed: at SS the setup requirement of ``pwdata[1]`` at ``pclk``
 changes by up to 180 ps, those of ``paddr`` bits by up to 43 ps, and those
@@ -111,20 +111,33 @@ The Liberty model carries the latency of this clock as its arc from
 ``clk_bs`` to ``clk_d4_out``, equal to the routed block's insertion delay at
 that corner, and the beam outputs as arcs from ``clk_bs``. Every arc is the
 bare routed delay from an ideal edge at the ``clk_bs`` pin, with no driving
-cell and no derate (``clk_d4_out`` 311.2 ps at SS, 202.7 ps at FF). The chip
-adds two terms of its own. Its ``clk_bs`` driver sets the transition at the
-pin, which the arc takes as ideal (a BUFx2 added 15.0 ps at SS and 7.1 ps at
-FF), and its OCV derate applies to the arc (5% late added 15.6 ps at SS and
-10.2 ps at FF). The block's insertion caps of 350 ps on ``clk_bs`` and
-420 ps on ``clk_d4_out`` are judged with both terms, as the block's clock
-table reads them (342.5 ps for ``clk_d4_out`` and 345.6 ps for the latest
-``clk_bs`` sink at SS; specification, section 6.1). With the model,
-``beam_out`` is launched from ``clk_bs`` and captured by ``clk_d4_out``, so
-the chip SDC also needs a multicycle setup of 4 and hold of 3 (``-start``)
-from ``clk_bs`` to ``clk_d4_out`` on those outputs. The chip balances the
-channelizer's capture tree against ``clk_d4_out`` as the model gives it.
-The phase of ``clk_d4_out`` is set by the sync strobe as the interface
-document describes in section 4.
+cell and no derate. The chip adds two terms of its own. Its ``clk_bs``
+driver sets the transition at the pin, which the arc takes as ideal, and
+its OCV derate applies to the arc. The block's insertion caps of 350 ps on
+``clk_bs`` and 420 ps on ``clk_d4_out`` are judged with both terms, as the
+block's clock table reads them with a BUFx2 driver and a 5% late derate
+(specification, section 6.1). The chip balances the channelizer's capture
+tree against ``clk_d4_out`` as the model gives it.
+
+The table below gives the ``clk_d4_out`` figures of the current layout,
+run L3. The Liberty arc is the rising arc of the committed model at the
+port load of 10 fF. The clock table's figures are those of the run record
+of the release 2.0 layout, section 9.3. The margin is the cap less the
+clock table's figure.
+
+====== ================ ================ ========== ===========
+Corner Liberty arc (ps) Clock table (ps) Cap (ps)   Margin (ps)
+====== ================ ================ ========== ===========
+SS     379.8            414.5            420        5.5
+TT     284.1            --               420        --
+FF     232.4            251.4            420        168.6
+====== ================ ================ ========== ===========
+
+With the model, ``beam_out`` is launched from ``clk_bs`` and captured by
+``clk_d4_out``, so the chip SDC also needs a multicycle setup of 4 and hold
+of 3 (``-start``) from ``clk_bs`` to ``clk_d4_out`` on those outputs. The
+phase of ``clk_d4_out`` is set by the sync strobe as the interface document
+describes in section 4.
 
 ``pclk`` is asynchronous to the other clocks and needs no balancing with
 them.
@@ -239,7 +252,8 @@ and ``scan_en`` at 1, which bypasses the divided clocks and pclk and holds
 the SRAM enables low. Each chain starts with falling-edge flops, so a chip
 chain that feeds a ``scan_in`` port from a rising-edge flop on the same scan
 clock needs a lockup latch between them. In functional mode ``test_mode``
-and ``scan_en`` must be held at 0.
+and ``scan_en`` must be held at 0. The chip leaves test mode with the reset
+order of the interface document, section 7.
 
 Each ``scan_out`` is the AND of its chain and ``test_mode``, so it is 0 in
 functional mode from power-up on and needs no tie or hold at chip level.

@@ -182,8 +182,9 @@ is the strobe's own edge, modulo 4. The end of rst_n also sets one
 ---------------
 
 A strobe is every ``clk_bs`` edge k at which ``sync_in`` is sampled high.
-Two consecutive high edges are two strobes. Strobes are ignored while rst_n
-is in effect and until the counters start (section 6.1).
+Two consecutive high edges are two strobes. Strobes are ignored while
+rst_n is in effect and up to edge R+7, and acted on from edge F = R+8 on
+(section 6.1).
 
 A strobe does two things.
 
@@ -225,8 +226,9 @@ Addresses are byte addresses. ``paddr[1:0]`` is ignored. Every access to an
 address not listed completes at once with ``pslverr`` = 1, reads 0 and
 changes nothing. A write to a read-only register, a read of a write-only
 register and a CAP_CTRL write with ARM = 0 complete at once with
-``pslverr`` = 0 and change nothing, and such reads return 0. The table lists each register's access type and reset value
-after ``presetn``.
+``pslverr`` = 0 and change nothing, and such reads return 0. Bits that the
+map does not list read 0, and writes to them are ignored. The table lists
+each register's access type and reset value after ``presetn``.
 
 ========== ============== ====== ============ =============================================
 Offset     Name           Access Reset        Content
@@ -240,7 +242,9 @@ Offset     Name           Access Reset        Content
                                               write any value: clear every flag
 0x020      TABLE_ADDR     RW     0            bits 7:0 ROW, 9:8 TABLE, 12:10 WORD
 0x024      TABLE_WRITE    WO     --           write any value: write the staging row
-0x028      TABLE_READ     RO     --           word WORD of row ROW of table TABLE
+0x028      TABLE_READ     RO     --           row bits 32i+31 to 32i of row ROW of
+                                              table TABLE, for i = WORD (the bits
+                                              that STAGEi holds)
 0x040      STAGE0         RW     0            staging row bits 31:0
 ...        ...            ...    ...          STAGEi at 0x040+4i holds bits 32i+31 to 32i
 0x05C      STAGE7         RW     0            staging row bits 255:224
@@ -250,7 +254,7 @@ Offset     Name           Access Reset        Content
 ========== ============== ====== ============ =============================================
 
 STATUS bit 0 is 1 while the clk_bs side is in reset as seen from pclk.
-Bits 1 to 3 follow the capture state (section 5.4). They reach pclk through
+Bits 1 to 3 follow the capture state (section 5.5). They reach pclk through
 synchronizers, two or three pclk cycles after the change.
 
 5.2 Wait states and errors
@@ -272,12 +276,13 @@ CAP_CTRL arm      the capture is armed, or started when START = 1  clk_d4
 CAP_READ          the word is in the capture hold register         clk_d4
 ================= ================================================ ==================
 
-Each crossing access above ends with ``pslverr`` = 1 and no effect when
-STATUS.CORE_RESET is 1 at its setup phase, or becomes 1 while it waits. It
-then reads 0. In the first case it has no wait state. A CAP_CTRL arm, with
-either value of START, also ends with ``pslverr`` = 1 and no effect while a
-capture is armed or running. CAP_READ ends with ``pslverr`` = 1 and reads 0
-while a capture is armed or running. A TABLE_WRITE that the table has
+Each crossing access above ends with ``pslverr`` = 1 and reads 0 when
+STATUS.CORE_RESET is 1 at its setup phase, becomes 1 while it waits, or
+reads 1 at the pclk edge that completes it. In the first case it has no wait
+state and no effect. In the others it may have had its effect. A CAP_CTRL
+arm, with either value of START, also ends with ``pslverr`` = 1 and no
+effect while a capture is armed or running. CAP_READ ends with
+``pslverr`` = 1 and reads 0 while a capture is armed or running. A TABLE_WRITE that the table has
 accepted before the clk_bs side enters reset writes its row all the same,
 so when rst_n falls within three pclk cycles of its completion, either row
 content is correct, as for the capture start of section 5.5.1.
@@ -338,16 +343,17 @@ Word bits        Content of buffer c
 HALF = 0 reads bits 31:0 and HALF = 1 bits 63:32.
 
 Writing CAP_CTRL with bit 0 = 1 arms both buffers (state ARMED) and clears
-CAP_DONE. Arming only prepares the buffers. The first strobe captured after
-the clk_d4 edge on which the arm is acted on starts both (state RUNNING), so
-a strobe captured before the access completes can start them. If that strobe is captured at edge
-k, sample 0 is output y2[0] of the new frame, whose newest sample is k+3, and
-samples 1 to 255 are the 255 outputs after it. The buffers then stop (state
-DONE). A further strobe captured at one of the 33 edges after the starting
-or the latest restarting strobe (edges k+1 to k+33 for a strobe at k)
-restarts the count, so sample 0 is then y2[0] of that strobe's frame. Two
-terminals armed alike and strobed together therefore record the same
-instants.
+CAP_DONE. Arming only prepares the buffers. The first strobe captured on or
+after the clk_bs edge that coincides with the clk_d4 edge on which the arm is
+acted on starts both (state RUNNING), so a strobe captured before the access
+completes can start them. If that strobe is captured at edge k, sample 0 is
+output y2[0] of the new frame, whose newest sample is k+3, and samples 1 to
+255 are the 255 outputs after it. A further strobe captured at one of the 33
+edges after the starting or the latest restarting strobe (edges k+1 to k+33
+for a strobe at k) restarts the count, so sample 0 is then y2[0] of that
+strobe's frame. Two terminals armed alike and strobed together therefore
+record the same instants. The buffers enter DONE on the clk_d4 rising edge
+that launches sample 255, as in section 5.5.1.
 
 An arm while ARMED or RUNNING ends with ``pslverr`` = 1 and changes nothing.
 The state is judged as it stands before the clk_d4 edge on which the arm is
@@ -356,6 +362,10 @@ refused. A refused arm has the wait states of an accepted one. Capture state
 is reset by rst_n only. STATUS bits 1 to 3 pass separate synchronizers, so
 for one pclk cycle around a change of state a read can show two of them set,
 or none.
+
+rst_n, presetn and test mode leave the buffers' words as they are, apart
+from those that a capture running when rst_n falls writes before it stops.
+Their contents after power-up are undefined.
 
 5.5.1 Start by register write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -416,7 +426,8 @@ setup phase in the first pclk cycle in      served normally: the capture starts 
 which an access is served after rst_n       access completes with ``pslverr`` = 0. A is
 (section 6.1) or after presetn (6.2)        the third or fourth clk_d4 rising edge after
                                             S, or later while the clk_d4 domain is still
-                                            in reset. Samples launched before
+                                            in reset or while the access waits as
+                                            section 6.3 states. Samples launched before
                                             ``beam_valid`` first rises after rst_n hold
                                             words that are not specified
 a capture entering DONE on edge A          refused, as the state before edge A is RUNNING
@@ -427,7 +438,9 @@ a CAP_READ while the capture runs           ``pslverr`` = 1 and reads 0, as in r
 --------------------------------
 
 CODE_ERR bit e is set by every illegal code of element e and stays set until
-a CODE_ERR write or rst_n. STROBE_COUNT counts strobes that were acted on.
+a CODE_ERR write or rst_n. A flag reads 1 in every CODE_ERR read whose setup
+phase is sampled at the fourth pclk rising edge after the illegal sample, or
+later, until it is cleared. STROBE_COUNT counts strobes that were acted on.
 
 6 Resets
 ========
@@ -436,60 +449,92 @@ a CODE_ERR write or rst_n. STROBE_COUNT counts strobes that were acted on.
 ---------
 
 rst_n is asynchronous and active low. It must be held low for at least 60
-``clk_bs`` cycles (50 ns), which is also five pclk cycles. Its effects, in
-order:
+``clk_bs`` cycles (50 ns) with ``clk_bs`` running. Until ``clk_bs`` has run
+for those 60 cycles, STATUS and the crossing accesses are not specified.
+pclk may stop between accesses. rst_n must also last five cycles of a
+running pclk, unless presetn is still low when pclk starts. The effects of
+rst_n, in order:
 
-#. Within three ``clk_bs`` edges of rst_n falling, the element inputs are
-   ignored (every sample is taken as 0) and strobes are ignored.
-#. The divided clocks keep running for at least 16 ``clk_bs`` edges with the
-   clk_d2 and clk_d4 domains in reset. ``beam_valid`` is driven 0 and is
-   sampled 0 by at least one ``clk_d4_out`` rising edge.
-#. The counters are then cleared and held, and ``clk_d4_out`` stops low.
-#. Let R be the first ``clk_bs`` edge that samples rst_n high. The phase
-   counter reads 0 after edges up to R+8 and advances from edge R+9. The
-   frame origin is F = R+8, and the divider starts in step with the counter.
+#. The clk_bs side enters reset within three ``clk_bs`` edges of rst_n
+   falling. From then on strobes are ignored (section 4.3), and the element
+   inputs are ignored up to edge R+1 (step 4), so every such sample is
+   taken as 0. Samples from edge R+2 on are taken as they come, and an
+   illegal code among them sets its flag.
+#. The counters and the divided clocks run on for 22 ``clk_bs`` edges after
+   the clk_bs side enters reset, with the clk_d2 and clk_d4 domains in
+   reset. ``beam_valid`` is driven 0 and is sampled 0 by at least one
+   ``clk_d4_out`` rising edge. The counters then stop at the next wrap of
+   the phase counter and are cleared at the 28th edge, and ``clk_d4_out``
+   stops low.
+#. When the counters stand cleared and ``beam_valid`` is not seen at 0, as
+   after a power-up that finds the counters stopped, the sequence runs once
+   more. The counters run for 18 edges from their cleared state with both
+   domains in reset, so ``clk_d4_out`` runs and ``beam_valid`` is driven 0,
+   and they stop again at a wrap. From any power-up state the sequence ends
+   within 57 ``clk_bs`` edges of the clk_bs side entering reset, inside the
+   minimum pulse, and ``beam_valid`` is 0 at every ``clk_d4_out`` rising
+   edge from R until it first rises.
+#. Let R be the first ``clk_bs`` edge that samples rst_n high. The clk_bs
+   side leaves reset after edge R+1. The phase counter reads 0 after edges
+   up to R+8 and advances from edge R+9. The frame origin is F = R+8, and
+   the divider starts in step with the counter.
 #. The clk_d2 and clk_d4 domains leave reset at least 8 ``clk_bs`` cycles
    after F, before their first data.
-#. ``beam_valid`` first rises with the first output of this frame whose
-   samples were all captured at or after F, that is y2[r] for the least r
-   with 4r-24-N1 >= 0, launched at edge F+4r+34 (y2[8] at F+66 for
-   N1 = 7). It then stays 1 until the next rst_n.
+#. ``beam_valid`` first rises with y2[r0], the first output of this frame
+   whose samples were all captured at or after F, where r0 is the least r
+   with 4r-24-N1 >= 0 (8 for N1 = 7). It rises on the (r0+9)-th clk_d4
+   rising edge after F, which launches y2[r0], whatever strobes come
+   between F and that edge. With no strobe holding the counters, that is
+   edge F+4r0+34 (F+66 for N1 = 7). A hold delays ``beam_valid`` together
+   with the output. ``beam_valid`` then stays 1 until the next rst_n.
 
 From two to three pclk cycles after rst_n falls until the clk_bs side leaves
 reset, STATUS.CORE_RESET reads 1. While it does, every crossing access ends
-with ``pslverr`` = 1, PENDING reads 0 and its clk_bs shadow is 0, the
-code-error flags, strobe count and capture state are cleared, and the table
-contents and the active weights are kept. The active weights are unknown
-after power-up until the first strobe. STATUS.CORE_RESET falls within four pclk cycles after the
-clk_bs side leaves reset, and an access in the next pclk cycle is served
-normally. The first strobe after rst_n uses state 0 of every beam unless
-PENDING is written first.
+with ``pslverr`` = 1, PENDING reads 0 and its clk_bs shadow is 0, the strobe
+count and capture state are cleared, and the table contents and the active
+weights are kept. The code-error flags are cleared up to edge R+1. The
+active weights are unknown after power-up until the first strobe.
+STATUS.CORE_RESET falls within four pclk cycles after the clk_bs side leaves
+reset, and an access in the next pclk cycle is served normally. The first
+strobe after rst_n uses state 0 of every beam unless PENDING is written
+first.
 
 6.2 presetn
 -----------
 
 presetn is asynchronous and active low, and must be held for at least five
-pclk cycles. It passes a two-stage synchronizer whose first stage samples on
-the falling pclk edge. It resets the APB slave and every pclk register to the
-values of section 5.1. The slave ignores ``psel`` while it is in reset and
-registers nothing in an APB setup phase. The
-clk_bs shadow of PENDING is cleared to 0 so both copies agree. The data path
+cycles of a running pclk. It passes a two-stage synchronizer whose first
+stage samples on the falling pclk edge. It resets the APB slave and every
+pclk register to the values of section 5.1. The slave ignores ``psel``
+while it is in reset and registers nothing in an APB setup phase. The
+clk_bs shadow of PENDING is cleared to 0 so both copies agree. The request
+toggles of the crossings keep their state (section 6.3). The data path
 keeps running on its active weights, the capture state is kept, and no
 transfer in flight before presetn takes effect afterwards. In particular no
 table write, pending-state write, flag clear or arm is performed because of
-the reset, whatever the number of transfers before it. An access whose setup
-phase is sampled at the third pclk rising edge after presetn rises, or at a
-later one, is served normally. With presetn rising before a falling pclk
-edge, the second rising edge already serves it.
+the reset, whatever the number of transfers before it. An access whose
+setup phase is sampled at the third pclk rising edge after presetn rises,
+or at a later one, is served normally. With presetn rising before a falling
+pclk edge, the second rising edge already serves it.
 
 6.3 Handshakes in reset
 -----------------------
 
-Every pclk crossing uses a toggle request and a toggle acknowledge. While the
-receiving side sees the sending side in reset, it copies the synchronized
-request into its last-seen state and acts on nothing, so a request toggle
-cleared by a reset is never taken for a request. The sending side returns
-its toggles to idle while it sees the receiving side in reset.
+Every pclk crossing uses a toggle request and a toggle acknowledge. While a
+receiving side sees presetn, it copies the synchronized request into its
+last-seen state and acts on nothing, so a request in flight is dropped. A
+clk_d4 receiving side whose clock is held by strobes for the whole presetn
+pulse does not see it. A request that was in flight is then acknowledged
+once clk_d4 runs again, with no effect, because presetn has set the held
+command to one that the clk_d4 side ignores.
+
+A new crossing access waits until the previous request on its handshake is
+acknowledged. A CAP_READ or CAP_CTRL arm after such a presetn therefore
+waits until clk_d4 runs again and is then served normally. CAP_READ returns the
+addressed word, and a start is acted on at its edge A (section 5.5.1).
+
+The sending side returns its toggles to idle while it sees the receiving
+side in reset (rst_n).
 
 7 Scan
 ======
@@ -498,3 +543,8 @@ With ``test_mode`` = 1 the divided clocks and pclk are replaced by
 ``clk_bs``, the SRAM enables are held low and one scan clock on ``clk_bs``
 shifts 16 chains from ``scan_in`` to ``scan_out`` while ``scan_en`` = 1.
 The RTL ties ``scan_out`` low until the chains are stitched.
+
+To leave test mode, rst_n and presetn fall while ``test_mode`` is 1, then
+``test_mode`` and ``scan_en`` fall, and both resets stay low for their
+minimum pulses after that. If ``test_mode`` falls first, the divider and
+the phase counter stay out of step until a reset.

@@ -32,8 +32,10 @@ freeze: commit 7cd783f (divider clock gate opened by the divider's reset,
 for the failing four-state reset simulation of the routed netlist, section
 8.1 step 3), commit be28eff (release 1.1's capture start by register
 write, section 5.3 of the interface document, which release 1.1 added as
-an ECO) and the clock gates of section 15 (release 2.0, for its power
-targets).
+an ECO), the clock gates of section 15 (release 2.0, for its power
+targets) and the reset and crossing mends of release 2.1 (interface
+document, sections 5.2 and 6.1 to 6.3), each with a test that failed
+before it (``tests/resets``, and the four-state reset check from R).
 
 2 Units and data flow
 =====================
@@ -408,34 +410,34 @@ functional constraints as handed over: the BUFx2 driving cell on every input
 port, ``clk_bs`` included, and the 5% late derate on cells and nets. The
 Liberty models and the abstract check time the same layout from an ideal
 edge at the ``clk_bs`` pin, with no driving cell and no derate, which is the
-bare routed delay. The table gives both definitions on run R2's finished
-layout, which equals run R1's, together with the share of each term when it
-is added alone.
+bare routed delay. The table gives both definitions for the latest clk_bs
+sink on run R2's finished layout, which equals run R1's, together with the
+share of each term when it is added alone.
 
 ==================================== ======= ======= ======= ======= =======
 Figure (ps)                          Cap     Clock   Bare    Driver  Derate
                                              table                   alone
 ==================================== ======= ======= ======= ======= =======
 clk_bs latest sink, SS               350     345.6   315.6   +13.6   +15.8
-``clk_d4_out`` at the port, SS       420     342.5   311.2   +15.0   +15.6
 clk_bs latest sink, FF               350     234.7   216.5   +7.0    +10.8
-``clk_d4_out`` at the port, FF       420     220.3   202.7   +7.1    +10.2
 ==================================== ======= ======= ======= ======= =======
 
 clk_bs therefore keeps 4.4 ps under its cap at SS on the clock table's
 definition and 34.4 ps on the bare figure. The caps hold on the clock
 table's figure, because the chip's own driver and derate come on top of the
-bare arc (integration notes, section 3).
+bare arc. The ``clk_d4_out`` figures of the current layout on both
+definitions, and its margin to the cap, are given in the integration notes,
+section 3.
 
 6.2 Divider and phase counter
 -----------------------------
 
 The divider is a 2-bit counter that only generates clocks. Its flops feed
-nothing but their own next state and the two test multiplexers. clk_d4 is
-the counter's MSB and clk_d2 its inverted LSB, so every clk_d4 rising edge
-coincides with a clk_d2 and a clk_bs rising edge. Each divided clock leaves
-its register through a test multiplexer, which selects clk_bs when
-``test_mode`` is 1, and a root buffer.
+nothing but their own next state, their clock gate's enable and the two
+test multiplexers. clk_d4 is the counter's MSB and clk_d2 its inverted LSB,
+so every clk_d4 rising edge coincides with a clk_d2 and a clk_bs rising
+edge. Each divided clock leaves its register through a test multiplexer,
+which selects clk_bs when ``test_mode`` is 1, and a root buffer.
 
 The divider sits on an early tap of the clk_bs tree at the central clock
 root, because the divided trees must start early to meet 420 ps. Its reset
@@ -446,11 +448,19 @@ early tap makes no timed pair with the balanced clk_bs leaves. A second
 supplies the LO phase, the pairing enables and the strobe logic. Both
 counters advance with one common enable, computed by the balanced strobe
 logic, and an RTL assertion checks that they stay locked. The divider takes
-the enable through an ICG on its own clock, so the only timed path into the
-early tap from the balanced leaves is a clock-gating check. That enable is
-launched about 300 ps after the ICG's own clock edge, so its clock to
-output, the enable logic and the gate's setup share about 833 - 300 - 25 =
-508 ps, and its hold is easy.
+the enable through an ICG on its own clock, and takes nothing else from
+balanced registers, so the only timed path into the early tap from the
+balanced leaves is a clock-gating check. That enable is launched about
+300 ps after the ICG's own clock edge, so its clock to output, the enable
+logic and the gate's setup share about 833 - 300 - 25 = 508 ps, and its
+hold is easy.
+
+From DIV_DELAY, 27 edges into its own reset, the divider's reset opens the
+gate on extra edges until the divider stands at its reset value, where a
+counter stopped at the wrap leaves it. The divider loads that value once at
+DIV_DELAY and on the two edges after its reset synchronizer releases. It
+therefore keeps step with the phase counter whenever the counters advance,
+also when the reset sequence runs again (section 8.1).
 
 A strobe sets the phase by holding both counters for 0 to 3 cycles, as given
 in the interface document, section 4.3. A hold only stretches a high or a low
@@ -571,7 +581,6 @@ clk_bs latest sink                          350     340.8   231.7
 clk_bs mean                                 --      323.5   210.5
 clk_d2 latest sink                          420     364.6   237.3
 clk_d4 latest sink                          420     387.1   254.9
-``clk_d4_out`` at the port                  420     338.5   216.4
 skew within clk_bs                          80      39.3    38.7
 skew within clk_d2                          80      20.1    17.3
 skew within clk_d4                          80      26.3    30.7
@@ -585,7 +594,8 @@ cross-ratio arrival spread                  80      48.2    31.2
 The clk_bs latest sink keeps 9.2 ps under its cap, less than the 15 ps of
 the budget in section 6.3. The divider flops sit on the early tap at
 91.6 ps (SS), 232 ps before the mean clk_bs leaf, and pair only with each
-other.
+other. ``clk_d4_out`` at the port is given for the current layout in the
+integration notes, section 3.
 
 6.5 Port timing
 ---------------
@@ -646,36 +656,42 @@ and flush within the pipeline depth. The sequence seen at the ports is given
 in the interface document, section 6.1. It is built as follows.
 
 #. The balanced synchronizer puts the clk_bs side in reset. The input
-   registers are cleared, so every later sample enters as 0, and strobes are
-   ignored.
+   registers are cleared, so every sample up to edge R+1 (step 4) enters as
+   0, and strobes are ignored.
 #. The counters keep running. The clk_d2 and clk_d4 resets are set from clk_bs
    registers under the rule of section 2, so both domains see clock edges
    while in reset and ``beam_valid`` is cleared while ``clk_d4_out`` still
    runs.
-#. At least 16 edges after rst_n falls, the sequencer clears the phase
-   counter and lowers the common enable. The divider's own reset, delayed on
-   the early tap by at least the same 16 edges, holds the divider's clock
-   gate open for as long as it lasts and clears the divider. Both
-   counters then read 0 and are held, and ``clk_d4_out`` stops low. The gate
-   is opened by the divider's reset itself, so that the clear does not
-   depend on the power-up content of any register; on the RTL of commit
-   d1562c0 it opened only in a two-edge window of the reset-age register,
-   which some power-up states skip (four-state reset simulation with the
-   power-up state ``tests/reset4/powerup_divider.v``).
+#. The sequencer then stops the counters at a wrap and clears the phase
+   counter with the common enable low (interface document, section 6.1,
+   step 2). The divider's own reset brings the divider to its reset value
+   (section 6.2), so both counters read 0 and are held, and ``clk_d4_out``
+   stops low. None of this depends on the power-up content of a register.
+   The sequencer then reads ``beam_valid`` back into clk_bs, and if it is
+   not seen at 0, runs the sequence again from the cleared counters (step 3
+   of the same section). That read is one more timed path from clk_d4 into
+   the balanced clk_bs leaves.
 #. The common enable stays low while both synchronizers release. Let R be
    the first edge that samples rst_n high. Both synchronizers have released
-   four edges after R at the latest, and the enable rises only for edge R+9. The divider and
-   the phase counter therefore start on the same edge, whatever the
-   synchronizers' resolution.
-#. The clk_bs side leaves reset at F = R+8, and the clk_d2 and clk_d4 domains
-   at least 8 cycles later, clocked by the running divider.
+   four edges after R at the latest, and the enable rises only for edge
+   R+9. The divider and the phase counter therefore start on the same edge,
+   whatever the synchronizers' resolution.
+#. The balanced synchronizer releases after edge R+1. The registers that it
+   resets, among them the input registers, the code-error flags, the strobe
+   count, the PENDING shadow and the table port arbiters, leave reset at
+   edge R+2. The strobe logic and the counters start at F = R+8, and
+   ``beam_valid``'s start counts only the clk_bs edges on which the counters
+   advance, from the first one after they start, so a hold delays it with
+   the output. The clk_d2 and clk_d4 domains leave reset at least 8 cycles
+   after F, clocked by the running divider.
 
 Two synchronizers that release one cycle apart would otherwise start the
 divider and the phase counter one cycle apart for good, and the lock
 assertion cannot see this in RTL simulation, where both release together.
 Holding both counters with the enable low until both resets have certainly
-ended removes the case by construction. The rst_n state that pclk sees is
-held from step 1 until the clk_d2 and clk_d4 domains have left reset.
+ended removes the case by construction. STATUS.CORE_RESET is the balanced
+synchronizer's state as seen from pclk, so the clk_d2 and clk_d4 domains
+can still be in reset when it falls (interface document, section 5.5.1).
 
 The minimum rst_n pulse (interface document, section 6.1) is set by the pclk
 side. The clk_bs side enters reset within 3 cycles of rst_n falling. pclk
@@ -683,9 +699,9 @@ sees this within three pclk edges (36 cycles), returns its request toggles
 to idle at the next pclk edge (12 cycles), and the idle toggles reach the
 clk_bs receivers through a synchronizer (3 cycles). The last idle toggle
 therefore arrives at most 54 cycles after rst_n falls, which is 6 cycles
-inside the minimum pulse and 14 cycles before the clk_bs side can leave
-reset at R+8. Steps 1 to 3 take fewer than 30 cycles and fit inside the
-same pulse.
+inside the minimum pulse and 7 cycles before the clk_bs side can leave reset
+after edge R+1. Steps 1 to 3 fit inside the same pulse from any power-up
+state, as the interface document states in section 6.1.
 
 8.2 presetn
 -----------
@@ -695,19 +711,25 @@ two-stage ``dbf_sync``, so they are held in reset up to the second pclk
 rising edge after presetn rises. An access that starts in the first pclk
 cycle after presetn rises ends its setup phase on that edge. The APB slave
 therefore registers nothing in the setup phase and acts in the access phase
-only, so that this access is still served. The synchronized presetn state also crosses into clk_bs and clk_d4.
-While a receiver sees it, the receiver copies every synchronized request into
-its last-seen state and acts on nothing, so a request toggle cleared by the
-reset is never taken for a request. The clk_bs shadow of PENDING is cleared,
+only, so that this access is still served. The synchronized presetn state
+also crosses into clk_bs and clk_d4. presetn leaves the request toggles as
+they are, and a receiver that sees it drops the request in flight
+(interface document, section 6.3). The clk_bs shadow of PENDING is cleared,
 and the data path keeps running on its active weights.
 
-The pclk request toggles clear within three pclk edges of presetn falling,
-and the cleared toggle must reach every receiver while that receiver still
-sees presetn. The minimum presetn pulse of five pclk cycles (interface
-document, section 6.2) leaves two pclk cycles, or 24 clk_bs cycles, for this,
-against the three edges that a toggle needs to pass a synchronizer. With
-three pclk cycles the toggle could clear after the receivers had stopped
-seeing the reset, and a stale toggle would then be taken for a table write.
+The pclk side stops sending requests within three pclk edges of presetn
+falling, and the last request sent must reach every receiver while that
+receiver still sees presetn. The minimum presetn pulse of five pclk cycles
+(interface document, section 6.2) leaves two pclk cycles, or 24 clk_bs
+cycles, for this, against the three edges that a toggle needs to pass a
+synchronizer. With a shorter pulse that request could reach a receiver
+after it had stopped seeing the reset and be acted on afterwards. This
+assumes that every receiver's clock runs. A clk_d4 receiver whose clock is
+held by strobes can miss the whole pulse. The kept toggles make that
+harmless. No toggle changes under presetn, so the receiver sees no request
+that was not sent, and the request in flight carries the command that
+presetn set, which the clk_d4 side ignores (interface document, section
+6.3).
 
 8.3 Crossings
 -------------
