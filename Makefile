@@ -8,7 +8,7 @@ PYTHON  ?= python3
 SIGNOFF ?= signoff
 CONFIG  := signoff/uaru_dbf.toml
 
-.PHONY: all model cases lint bench reset4 gating power-estimate power-breakdown early check-floorplan scan-shift vt-share ci signoff clean \
+.PHONY: all model cases lint bench reset4 gating resets power-estimate power-breakdown early check-floorplan scan-shift vt-share ci signoff clean \
         layout eco rename-clashes signoff-record final-checks bad-inputs check-final reset4-netlist vt-share-final clock-table-ss clock-table-ff bump-sources mesh-sources ir-block grid-trial \
         latency-compare latency-compare-ss latency-compare-ff shift-pairs-ss shift-pairs-ff \
         hold-margin hold-margin-ss hold-margin-tt hold-margin-ff
@@ -49,6 +49,10 @@ reset4:
 	$(PYTHON) tests/reset4/run_reset4.py --state tests/reset4/powerup_valid.v \
 	  --work build/reset4_valid
 
+# Directed reset and crossing cases, and the TABLE_WRITE window under rst_n
+resets:
+	$(PYTHON) tests/resets/run_resets.py --work build/resets
+
 # ----------------------------------------------------------------------------
 # Physical flow
 # ----------------------------------------------------------------------------
@@ -85,7 +89,7 @@ ci:
 	.ci/side_by_side function '$(MAKE) ci-function' flow '$(MAKE) ci-flow'
 
 # Bench, coverage and mutants
-ci-function: model reset4 gating
+ci-function: model reset4 gating resets
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 4 \
 	  --out build/signoff/ci_function
 
@@ -159,7 +163,7 @@ NLDM  = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 MACRO_LIBS = $(NLDM)/fakeram7_256x256.lib $(NLDM)/fakeram_256x64.lib
 corner_libs = $(foreach vt,LVT RVT SLVT,$(sort $(filter-out %FAKE.lib %_250407.lib.gz,$(wildcard $(NLDM)/asap7sc7p5t_*_$(vt)_$(1)_nldm_*.lib*)))) $(MACRO_LIBS)
 
-final-checks: scan-shift reset4-netlist vt-share-final clock-table-ss clock-table-ff check-final \
+final-checks: resets scan-shift reset4-netlist vt-share-final clock-table-ss clock-table-ff check-final \
               abstract-check latency-compare shift-pairs-ss shift-pairs-ff hold-margin
 
 scan-shift: layout
@@ -278,6 +282,25 @@ bad-inputs: layout latency-compare-ss
 	  --work build/bad/reset4_valid > build/bad/reset4_valid.txt; \
 	  status=$$?; tail -n 1 build/bad/reset4_valid.txt; \
 	  test $$status -eq 1 && grep -q '^FAIL: .*beam_valid 1 at' build/bad/reset4_valid.txt
+	$(PYTHON) tests/resets/run_resets.py --patch tests/cases/bad_resets/crossing_reply.patch \
+	  --case crossing_reset --work build/bad/resets_crossing > build/bad/resets_crossing.txt; \
+	  status=$$?; tail -n 1 build/bad/resets_crossing.txt; \
+	  test $$status -eq 1 && grep -q '^FAIL crossing_reset: .*pslverr 0' build/bad/resets_crossing.txt
+	$(PYTHON) tests/resets/run_resets.py --patch tests/cases/bad_resets/valid_all_edges.patch \
+	  --case valid_hold --work build/bad/resets_valid > build/bad/resets_valid.txt; \
+	  status=$$?; tail -n 1 build/bad/resets_valid.txt; \
+	  test $$status -eq 1 && grep -q '^FAIL valid_hold: N1 = 7, 3 strobes: first 1 on clk_d4 edge 16 ' \
+	    build/bad/resets_valid.txt
+	$(PYTHON) tests/resets/run_resets.py --patch tests/cases/bad_resets/preset_toggles.patch \
+	  --case preset_hold --work build/bad/resets_preset > build/bad/resets_preset.txt; \
+	  status=$$?; tail -n 1 build/bad/resets_preset.txt; \
+	  test $$status -eq 1 && grep -q '^FAIL preset_hold: read: completed while clk_d4 was held' \
+	    build/bad/resets_preset.txt
+	$(PYTHON) tests/resets/run_resets.py --patch tests/cases/bad_resets/run_no_restart.patch \
+	  --case powerup_valid --work build/bad/resets_powerup > build/bad/resets_powerup.txt; \
+	  status=$$?; tail -n 1 build/bad/resets_powerup.txt; \
+	  test $$status -eq 1 && grep -q '^FAIL powerup_valid: state 0: .*beam_valid not 0 at R+10' \
+	    build/bad/resets_powerup.txt
 	$(PYTHON) tests/scan/break_chain.py $(FINAL).v build/bad/broken_chain.v \
 	  --chains $(LAYOUT_RESULTS)/scan_chains.txt
 	! $(PYTHON) tests/scan/scan_shift.py build/bad/broken_chain.v $(LAYOUT_RESULTS)/scan_chains.txt \

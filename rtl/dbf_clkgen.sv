@@ -236,8 +236,8 @@ module dbf_clkgen #(
   // The divider sits on an early clk_bs tap, so it has its own reset
   // synchronizer and takes nothing from balanced registers but the gate
   // enable. From DIV_DELAY on, past the latest stop edge, the gate opens on
-  // extra edges until the divider stands at its reset value, where a
-  // counter stopped at the wrap leaves it, so it keeps step with the
+  // extra edges while the counters are stopped, until the divider stands at
+  // its reset value, where a counter stopped at the wrap leaves it, so it keeps step with the
   // counters whenever they advance, also when the sequence starts again.
   // The divider is loaded with its reset value once, at DIV_DELAY, and on
   // the two edges after the synchronizer releases.
@@ -269,7 +269,7 @@ module dbf_clkgen #(
     end
   end
 
-  assign div_enable = advance || div_load || (div_rst && !div_at_reset);
+  assign div_enable = advance || div_load || (div_rst && !div_at_reset && !run);
 
   dbf_icg u_icg (
     .clk         (clk_bs),
@@ -308,13 +308,21 @@ module dbf_clkgen #(
   // ==========================================================================
 
   logic       checks_on;
+  logic       released;
   logic [2:0] d4_length;
   logic       d4_last;
 
-  // Checked while the divider is in step with the phase counter, which it is
-  // from the first divider reset with the counters cleared on; a power-up
-  // state may find them apart until then.
-  assign checks_on = !test_mode && !clear && (ph == {div_d4, !div_d2});
+  // Judged from the first release of rst_n on, while the divider is in step
+  // with the phase counter. In the first reset, a power-up state can find
+  // them apart and cut a divided clock phase short, with the clk_d2 and
+  // clk_d4 domains in reset.
+  always @(posedge clk_bs) begin
+    if (!bs_rst) begin
+      released <= 1'b1;
+    end
+  end
+
+  assign checks_on = !test_mode && !clear && released && (ph == {div_d4, !div_d2});
 
   // Divider locked to the phase counter
   always @(negedge clk_bs) begin
