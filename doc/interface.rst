@@ -282,10 +282,17 @@ reads 1 at the pclk edge that completes it. In the first case it has no wait
 state and no effect. In the others it may have had its effect. A CAP_CTRL
 arm, with either value of START, also ends with ``pslverr`` = 1 and no
 effect while a capture is armed or running. CAP_READ ends with
-``pslverr`` = 1 and reads 0 while a capture is armed or running. A TABLE_WRITE that the table has
-accepted before the clk_bs side enters reset writes its row all the same,
-so when rst_n falls within three pclk cycles of its completion, either row
-content is correct, as for the capture start of section 5.5.1.
+``pslverr`` = 1 and reads 0 while a capture is armed or running.
+
+A TABLE_WRITE whose request reaches the table before the clk_bs side enters
+reset writes its row all the same. That is the case when rst_n falls after
+the setup phase of the write, and either row content is correct when it
+falls within three ``clk_bs`` cycles of the setup phase. The reply then
+follows STATUS.CORE_RESET at the completing edge, so ``pslverr`` = 0 always
+comes with the row written, and ``pslverr`` = 1 comes with the row written
+when rst_n fell from 2.1 to 4.2 pclk cycles before the completing edge
+(``make resets`` measures this window). When rst_n falls before the setup
+phase, the row is not written and the reply is ``pslverr`` = 1.
 
 5.3 Weight tables
 -----------------
