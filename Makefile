@@ -51,7 +51,7 @@ reset4:
 
 # Directed reset and crossing cases, and the TABLE_WRITE window under rst_n
 resets:
-	$(PYTHON) tests/resets/run_resets.py --work build/resets
+	$(PYTHON) tests/resets/run_resets.py --jobs 4 --work build/resets
 
 # ----------------------------------------------------------------------------
 # Physical flow
