@@ -6,6 +6,8 @@
 import glob
 import json
 import os
+import shutil
+import subprocess
 import sys
 
 
@@ -46,3 +48,30 @@ def rtl_files(root):
         if not os.path.isfile(name):
             fail(f"{name} is missing")
     return files
+
+
+# ----------------------------------------------------------------------------
+# Patched RTL
+# ----------------------------------------------------------------------------
+
+def patched_copy(root, patch, work):
+    if not shutil.which("patch"):
+        fail("the patch tool is not installed")
+    copy = os.path.join(work, "patched")
+    shutil.rmtree(copy, ignore_errors=True)
+    os.makedirs(copy)
+    shutil.copy(os.path.join(root, "design.json"), copy)
+    for name in json.load(open(os.path.join(root, "design.json")))["files"]:
+        target = os.path.join(copy, name)
+        os.makedirs(os.path.dirname(target), exist_ok=True)
+        shutil.copy(os.path.join(root, name), target)
+
+    # No fuzz, so that a patch left behind by the RTL fails here instead of
+    # landing on nearby lines
+    result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--fuzz=0",
+                             "-i", os.path.abspath(patch)],
+                            cwd=copy, capture_output=True, text=True)
+    if result.returncode != 0:
+        print(result.stdout + result.stderr)
+        fail(f"{patch} does not apply to the RTL")
+    return copy

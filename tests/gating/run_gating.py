@@ -13,7 +13,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-from sim_files import cell_models, fail, rtl_files, sram_models  # noqa: E402
+from sim_files import cell_models, fail, patched_copy, rtl_files, sram_models  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
@@ -29,20 +29,6 @@ FIELDS = ["passed", "expected", "shift", "shift_edges", "reset", "powerup_x", "p
           "errors"]
 
 
-def patched_copy(root, patch, work):
-    if not shutil.which("patch"):
-        fail("the patch tool is not installed")
-    copy = os.path.join(work, "patched")
-    shutil.rmtree(copy, ignore_errors=True)
-    os.makedirs(copy)
-    shutil.copy(os.path.join(root, "design.json"), copy)
-    shutil.copytree(os.path.join(root, "rtl"), os.path.join(copy, "rtl"))
-    result = subprocess.run(["patch", "-p1", "--forward", "--batch", "-i", os.path.abspath(patch)],
-                            cwd=copy, capture_output=True, text=True)
-    if result.returncode != 0:
-        print(result.stdout + result.stderr)
-        fail(f"{patch} does not apply to the RTL")
-    return copy
 
 
 # ----------------------------------------------------------------------------

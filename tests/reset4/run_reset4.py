@@ -5,15 +5,13 @@
 # ============================================================================
 
 import argparse
-import json
 import os
 import re
-import shutil
 import subprocess
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-from sim_files import cell_models, fail, rtl_files, sram_models  # noqa: E402
+from sim_files import cell_models, fail, patched_copy, rtl_files, sram_models  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
@@ -23,24 +21,6 @@ VALUES = ["release_edge", "first_sample", "valid_edge", "d4_rises", "d4_before",
           "d4_unknown", "d4_early", "first_unknown_d4", "first_early_d4"]
 
 
-def patched_copy(root, patch, work):
-    copy = os.path.join(work, "patched")
-    shutil.rmtree(copy, ignore_errors=True)
-    os.makedirs(copy)
-    shutil.copy(os.path.join(root, "design.json"), copy)
-    for name in json.load(open(os.path.join(root, "design.json")))["files"]:
-        target = os.path.join(copy, name)
-        os.makedirs(os.path.dirname(target), exist_ok=True)
-        shutil.copy(os.path.join(root, name), target)
-    # No fuzz, so that a patch left behind by the RTL fails here instead of
-    # landing on nearby lines
-    result = subprocess.run(["patch", "-p1", "--forward", "--batch", "--fuzz=0",
-                             "-i", os.path.abspath(patch)],
-                            cwd=copy, capture_output=True, text=True)
-    if result.returncode != 0:
-        print(result.stdout + result.stderr)
-        fail(f"{patch} does not apply to the RTL")
-    return copy
 
 
 def gate_files(netlist, platform, work):

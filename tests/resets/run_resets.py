@@ -6,7 +6,6 @@
 
 import argparse
 import concurrent.futures
-import json
 import os
 import re
 import shutil
@@ -15,7 +14,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
-from sim_files import cell_models, fail, rtl_files, sram_models  # noqa: E402
+from sim_files import cell_models, fail, patched_copy, rtl_files, sram_models  # noqa: E402
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.dirname(os.path.dirname(HERE))
@@ -36,23 +35,6 @@ POWERUP_STATES = list(range(8))
 EITHER_REPLY = 3.0
 
 
-def patched_copy(root, patch, work):
-    if not shutil.which("patch"):
-        fail("the patch tool is not installed")
-    copy = os.path.join(work, "patched")
-    shutil.rmtree(copy, ignore_errors=True)
-    os.makedirs(copy)
-    shutil.copy(os.path.join(root, "design.json"), copy)
-    for name in json.load(open(os.path.join(root, "design.json")))["files"]:
-        target = os.path.join(copy, name)
-        os.makedirs(os.path.dirname(target), exist_ok=True)
-        shutil.copy(os.path.join(root, name), target)
-    result = subprocess.run(["patch", "-p1", "--forward", "--batch", "-i", os.path.abspath(patch)],
-                            cwd=copy, capture_output=True, text=True)
-    if result.returncode != 0:
-        print(result.stdout + result.stderr)
-        fail(f"{patch} does not apply to the RTL")
-    return copy
 
 
 # ----------------------------------------------------------------------------
