@@ -176,7 +176,7 @@ for {set round 1} {$round <= 3} {incr round} {
 # X5 raised clk_bs by 17 ps at a lead of 60 ps, which left a projected 7 ps
 # under the cap at the routed layout. Coarse
 # cells take up the bulk and fine cells the rest, each cell's delay learned
-# from the round before.
+# from the rounds before.
 proc ::cts_measure {trees corner} {
   estimate_parasitics -placement
   set means {}
@@ -237,11 +237,14 @@ for {set round 1} {$round <= 4} {incr round} {
   dict for {tree count} $added {
     lappend gains [expr {([dict get $means $tree] - [dict get $before $tree]) / $count}]
   }
+  # A learned delay only raises the step. One round read 6.4 ps for a fine
+  # cell that then gave 15.9, and the next round's count overshot every
+  # tree by up to 62 ps, past the caps.
   if {[llength $gains]} {
     set gain [expr {[tcl::mathop::+ {*}$gains] / [llength $gains]}]
-    if {$gain > 3.0} {
+    puts [format "  %s: %.1f ps a cell" $cell $gain]
+    if {$gain > [dict get $step $cell]} {
       dict set step $cell $gain
-      puts [format "  %s: %.1f ps a cell" $cell $gain]
     }
   }
 }
