@@ -1,0 +1,103 @@
+..
+   ==========================================================================
+   release_2_1.rst
+   Run L4: reset and crossing mends laid out again
+   ==========================================================================
+
+=====================================
+Run record: release 2.1 (run L4)
+=====================================
+
+1 What was run
+==============
+
+Release 2.1 mends four defects at the resets and the clk_d4 crossing and
+lays the block out again with ``make layout`` from synthesis (run L4,
+RTL of commit f1126b0, the flow of release 2.0 with the base stages on
+twelve threads). The RTL and its tests were checked first, on the RTL
+before the mends (commit f4012fc) and after them.
+
+2 Defects, causes and mends
+===========================
+
+A crossing access that completed on the edge where STATUS.CORE_RESET first
+read 1 ended with ``pslverr`` = 0, because the slave judged the core reset
+one edge before its reply and not in the reply. The reply now reads the
+core reset at the completing edge (``pslverr`` = 1 and data 0), in every
+crossing access.
+
+``beam_valid`` was timed by a count of clk_bs edges since the release,
+which held cycles entered too, so strobes that held the counters before
+y2[r0] let it rise one output early. The count now takes only the edges on
+which the counters advance, once they run.
+
+presetn returned the request toggles to idle, and a clk_d4 receiver whose
+clock was held by strobes never saw the pulse, so its acknowledge stayed
+at the old toggle and the next request completed at once. The toggles now
+keep their state through presetn, and a new crossing access waits until
+the previous request on its handshake is acknowledged. Both handshakes
+(clk_bs and clk_d4) take the change.
+
+From a power-up state with the counters stopped, the counters did not run
+in the first reset, so ``clk_d4_out`` had no edge and its first edge after
+the release sampled the power-up value of ``beam_valid``. The reset
+sequence now reads ``beam_valid`` back and runs once more from the
+counters' cleared state when it is not seen at 0. The divider's reset opens
+its gate on extra edges while the counters are stopped, until the divider
+stands at its reset value, instead of holding it there, so it keeps step
+with the counters in that second run and takes nothing from balanced
+registers but its gate enable.
+
+3 Tests
+=======
+
+Each defect has a case in ``make resets`` (``tests/resets``), and the
+four-state reset check now judges from R (``make reset4``). The table
+gives their results on the RTL before and after the mends (runs of this
+session, Icarus Verilog).
+
+============================ ================================== ==================================
+Case                         RTL of f4012fc                     RTL of f1126b0
+============================ ================================== ==================================
+crossing_reset               FAIL, 18 of 742 accesses with      PASS, 742 accesses, latest
+                             ``pslverr`` = 0 at 3.01 to 3.13    ``pslverr`` = 0 at 2.125 cycles
+                             pclk cycles after the fall         after the fall
+valid_hold (N1 = 7, 15)      FAIL, first 1 on clk_d4 edge 16    PASS, edges 17 and 19
+                             and 18
+preset_hold                  FAIL, stale word after 2 wait      PASS, 45 and 47 wait states, word
+                             states, no capture start           and start correct
+powerup_valid (8 states)     FAIL, R+10 samples 1 or unknown    PASS, R+10 samples 0, first 1
+                                                                at F+66
+reset4, all-unknown start    FAIL, ``beam_valid`` unknown at    PASS
+                             R+10
+reset4, forced power-up      FAIL, ``beam_valid`` 1 at R+10     PASS
+============================ ================================== ==================================
+
+A patch that brings each defect back into the current RTL makes its case
+fail (``tests/cases/bad_resets``, ``tests/cases/bad_reset4``, ``make
+bad-inputs``); the six runs were made by hand with the commands of that
+target and each exited 1 with its expected failure line. The locked bench,
+coverage and mutants pass on the mended RTL (``signoff run
+signoff/uaru_dbf.toml --only lock,design,bench,coverage,mutants``: 5
+passed).
+
+The crossing case also measures when a TABLE_WRITE cut by rst_n writes its
+row. Its report on the mended RTL:
+
+.. code-block:: text
+
+   Outcome                         Trials  Before from      to   After from      to
+   pslverr 0, row written              66        0.513   2.125        2.875   4.487
+   pslverr 1, row written             114        2.162   4.125        0.025   2.837
+   pslverr 1, row not written          32        3.125   4.163       -0.775  -0.013
+
+"Before" counts pclk cycles from the fall of rst_n to the completing edge,
+"After" from the setup edge to the fall. The interface description,
+section 5.2, states the rule.
+
+Two random power-up states of the first ``powerup_valid`` run cut a
+clk_d4 phase to one clk_bs period in the first reset, which the RTL's
+clock-phase assertion flagged. The divided domains are in reset then. The
+assertion and the crossing assertions now judge from the first release of
+rst_n on, and the extra gate edges come only while the counters are
+stopped.

@@ -21,6 +21,15 @@ north.
 
 ## Status
 
+Release 2.1 mends four defects at the resets and the clk_d4 crossing
+(section "Release 2.1" below, `runs/release_2_1.rst`). Its RTL, its tests
+and the documents are in place: every new test fails on the RTL of
+f4012fc and passes on the mended RTL, and the locked bench, coverage and
+mutants pass on it. Its layout, run L4 (`make layout` from synthesis), is
+not yet finished, so release 2.1 is not signed off. The figures and the
+picture below are still those of release 2.0 (run L3), whose RTL is that
+of f4012fc.
+
 Figures of releases 1.0 and 1.1 are from commit 6dcfb03 and the runs
 named with them. Figures of release 2.0 are from run L3: L2's base layout
 (files of commit f693d0f, whose flow inputs up to the finished route are
@@ -212,6 +221,35 @@ failed on L3: the chain-breaking input tied SI of a spare flop, which is
 on no chain, so scan shift passed; it now breaks a flop that the chain
 list names.
 
+## Release 2.1
+
+Release 2.1 keeps release 2.0's function, outline and flow and mends four
+defects (interface description, sections 5.2 and 6.1 to 6.3):
+
+- A crossing access that completes while STATUS.CORE_RESET reads 1 ends
+  with `pslverr` = 1 and reads 0.
+- `beam_valid` first rises with y2[r0] whatever strobes hold the counters
+  before it.
+- presetn leaves the request toggles as they are, and a new crossing access
+  waits until the previous request is acknowledged, so a clk_d4 receiver
+  held by strobes through presetn cannot acknowledge a new request at once.
+- From any power-up state the reset sequence clocks the output register in
+  reset, so `beam_valid` is 0 at every `clk_d4_out` rising edge from R on.
+
+`make resets` holds one case for each defect, and the four-state reset
+check judges every control output from R. The table gives the results on
+the RTL before the mends (f4012fc) and on the mended RTL (f1126b0), from
+the runs recorded in `runs/release_2_1.rst`, section 3.
+
+| Check | RTL of f4012fc | RTL of f1126b0 |
+|---|---|---|
+| `make resets`, crossing access cut by rst_n | fail: 18 of 742 accesses with `pslverr` = 0 | pass |
+| `make resets`, strobe holds before y2[r0] (N1 = 7, 15) | fail: first 1 one output early | pass |
+| `make resets`, presetn during a strobe train | fail: stale word, no capture start | pass |
+| `make resets`, power-up with the counters stopped (8 states) | fail: `beam_valid` 1 or unknown at R+10 | pass |
+| `make reset4`, from R, three starts | fail: `beam_valid` unknown or 1 at R+10 | pass |
+| Bench, coverage, mutants (`signoff --only lock,design,bench,coverage,mutants`) | pass | pass |
+
 ## Known weaknesses
 
 - The clk_bs tree meets its cap with 4.4 ps to spare at SS (run C6), and
@@ -298,7 +336,8 @@ The test command, which `.ci/run` calls, is:
     make ci
 
 It runs two jobs side by side (`.ci/side_by_side`). The function job runs
-the model's self-check and the four-state reset simulations, and `signoff
+the model's self-check, the four-state reset simulations, the reset and
+crossing cases and the clock gate edge counts, and `signoff
 run signoff/uaru_dbf.toml --only lock,design,bench,coverage,mutants`. The
 flow job takes the RTL through synthesis, floorplan and global placement
 (which stitches the scan chains), runs `signoff --early` on the globally
@@ -317,14 +356,15 @@ given with release 2.0.
 | `make cases` | writes the bench vectors in `tests/cases/` |
 | `make lint` | Verilator lint of the RTL |
 | `make bench` | the bench through `signoff` |
-| `make reset4` | four-state reset simulation in Icarus, from all-unknown and from a forced power-up state |
+| `make reset4` | four-state reset simulation in Icarus, judged from R, from all-unknown and from two forced power-up states |
+| `make resets` | directed reset and crossing cases in Icarus (rst_n during crossing accesses, strobe holds before the first valid output, presetn during a strobe train, power-up with the counters stopped) |
 | `make synth`, `make floorplan`, `make place` | the flow, in `build/flow/` |
 | `make cts`, `make route`, `make finish` | clock tree, routing (12 threads), fill, extraction and GDS |
 | `make layout` | the finished layout: the flow to GDS, then a timing ECO in each mode (`flow/scripts/eco.tcl`) |
 | `make views` | hand-off views in `build/views/` (`make views-commit` copies the LEF and Liberty to `views/`) |
 | `make signoff` | the finished layout, the views, `signoff run` against the recorded figures, then every own check |
 | `make signoff-record` | as above, renewing `runs/signoff.csv` after a change that moves the figures |
-| `make final-checks` | own checks on the finished layout: scan shift, four-state reset of the netlist, Vt share, floorplan and chains, clock table at SS and FF, abstract check, latency comparison with sign-off, shift-mode pair skew |
+| `make final-checks` | own checks on the finished layout: the reset and crossing cases, scan shift, four-state reset of the netlist, Vt share, floorplan and chains, clock table at SS and FF, abstract check, latency comparison with sign-off, shift-mode pair skew |
 | `make latency-compare` | the clock table's per-register latencies against `signoff`'s, at SS and FF, with the divided clocks at the divider registers and at the multiplexers (after a `signoff run`) |
 | `make shift-pairs-ss`, `make shift-pairs-ff` | register pair skew in shift mode |
 | `make hold-margin` | the chip-level hold margins of the integration notes on the routed block |
