@@ -319,6 +319,25 @@ the runs recorded in `runs/release_2_1.rst`, section 3.
   path and sign-off +18.8 ps at worst.
 - The 31 flops of the divider's early tap are on no scan chain, about 0.1%
   of the block's stuck-at fault sites (specification, section 12).
+- From the all-unknown start, the RTL four-state reset check passes
+  because Icarus takes the else branch of an `if` whose condition is
+  unknown, so the sequence runs again on an unknown `beam_valid`. A
+  pessimistic simulation, such as the gate netlist's, cannot clock a known
+  `clk_d4` edge in reset from that start.
+- A power-up state can still cut a divided clock phase to one clk_bs
+  period in the first reset, with the clk_d2 and clk_d4 domains in reset.
+  The clock-phase and crossing assertions of the RTL judge from the first
+  release of rst_n on.
+- `make resets` judges the crossing access cut by rst_n by the time from
+  the fall to the completion, not by reading STATUS at the completing edge,
+  and the defect lies in a window about 0.15 pclk cycle wide (2 to 3
+  failing trials of each kind on the old RTL). It does not check CAP_READ
+  data of a crossing access that succeeds there, checks `beam_valid`'s
+  first rise by its edge and not by the data of y2[r0], and covers presetn
+  during a strobe train only after an odd number of earlier clk_d4
+  transfers.
+- The forced power-up states of `make reset4` and `make resets` name RTL
+  registers, so the netlist run covers only the all-unknown start.
 
 ## Tools
 
