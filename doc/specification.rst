@@ -456,7 +456,8 @@ logic and the gate's setup share about 833 - 300 - 25 = 508 ps, and its
 hold is easy.
 
 From DIV_DELAY, 27 edges into its own reset, the divider's reset opens the
-gate on extra edges until the divider stands at its reset value, where a
+gate on extra edges while the counters are stopped, until the divider
+stands at its reset value, where a
 counter stopped at the wrap leaves it. The divider loads that value once at
 DIV_DELAY and on the two edges after its reset synchronizer releases. It
 therefore keeps step with the phase counter whenever the counters advance,
@@ -666,7 +667,9 @@ in the interface document, section 6.1. It is built as follows.
    counter with the common enable low (interface document, section 6.1,
    step 2). The divider's own reset brings the divider to its reset value
    (section 6.2), so both counters read 0 and are held, and ``clk_d4_out``
-   stops low. None of this depends on the power-up content of a register.
+   stops low. None of this depends on the power-up content of a register,
+   though a power-up state can cut a divided clock phase short in the first
+   reset, while the clk_d2 and clk_d4 domains are in reset.
    The sequencer then reads ``beam_valid`` back into clk_bs, and if it is
    not seen at 0, runs the sequence again from the cleared counters (step 3
    of the same section). That read is one more timed path from clk_d4 into
