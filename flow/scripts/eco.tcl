@@ -197,15 +197,14 @@ foreach pin $bs_pins {
     dict set late_leaves $name [list $time $edge]
   }
 }
-set trimmed 0
-dict for {name entry} $late_leaves {
-  lassign $entry time edge
-  set leaf [$block findInst $name]
-  set excess [expr {$time - $bs_target}]
+
+# Takes delay cells off the chain that feeds pin_name of inst, from the end
+# next to inst, until their delays cover excess
+proc ::eco_trim_delay {inst pin_name excess edge} {
   set removed_delay 0.0
   set cells {}
   while {$removed_delay < $excess} {
-    set input [$leaf findITerm A]
+    set input [$inst findITerm $pin_name]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
       break
     }
@@ -225,10 +224,55 @@ dict for {name entry} $late_leaves {
     odb::dbInst_destroy $cell
     odb::dbNet_destroy $feed
     set removed_delay [expr {$removed_delay + $delay}]
-    incr trimmed
   }
-  puts [format "ECO clk_bs leaf %s: %.1f ps at SS, %.1f over; %s" $name $time $excess \
-          [expr {[llength $cells] ? "removed [join $cells {, }] ps" : "no delay cell left, kept"}]]
+  return [list $cells $removed_delay]
+}
+
+# A late leaf without delay cells of its own takes them off the chain ahead
+# of its tree's clock gate instead, which moves the whole gated tree. In
+# run L4 a leaf of the write tree of u_wt3 read 364.5 ps at SS with none,
+# 74 um from the tree buffer before it.
+set trimmed 0
+set gate_excess {}
+dict for {name entry} $late_leaves {
+  lassign $entry time edge
+  set leaf [$block findInst $name]
+  set excess [expr {$time - $bs_target}]
+  lassign [::eco_trim_delay $leaf A $excess $edge] cells removed_delay
+  incr trimmed [llength $cells]
+  if {[llength $cells]} {
+    puts [format "ECO clk_bs leaf %s: %.1f ps at SS, %.1f over; removed %s ps" $name $time $excess \
+            [join $cells {, }]]
+  }
+  set excess [expr {$excess - $removed_delay}]
+  if {$excess <= 0.0} {
+    continue
+  }
+  set gate ""
+  set stage $leaf
+  for {set step 0} {$step < 8} {incr step} {
+    set input [$stage findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      break
+    }
+    set stage [[[$input getNet] getFirstOutput] getInst]
+    if {[string match ICG* [[$stage getMaster] getName]]} {
+      set gate [$stage getName]
+      break
+    }
+  }
+  puts [format "ECO clk_bs leaf %s: %.1f ps at SS, %.1f over with no delay cell left; %s" $name $time \
+          $excess [expr {$gate eq "" ? "kept" : "its clock gate $gate takes it"}]]
+  if {$gate ne "" && (![dict exists $gate_excess $gate] || $excess > [lindex [dict get $gate_excess $gate] 0])} {
+    dict set gate_excess $gate [list $excess $edge]
+  }
+}
+dict for {name entry} $gate_excess {
+  lassign $entry excess edge
+  lassign [::eco_trim_delay [$block findInst $name] CLK $excess $edge] cells removed_delay
+  incr trimmed [llength $cells]
+  puts [format "ECO clk_bs clock gate %s: %.1f over; %s" $name $excess \
+          [expr {[llength $cells] ? "removed [join $cells {, }] ps" : "no delay cell ahead of it, kept"}]]
 }
 if {[llength $bs_pins]} {
   puts "ECO clk_bs leaves over [format %.1f $bs_target] ps: [dict size $late_leaves], $trimmed delay cells removed"
