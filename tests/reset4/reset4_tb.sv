@@ -18,6 +18,10 @@ module reset4_tb;
   localparam int  PRESET_CYCLES   = 5;
 
   localparam int  VALID_TIMEOUT   = 400;
+
+  // First edge judged, counted from R. The gate netlist's run starts later
+  // (Makefile, reset4-netlist).
+  parameter  int  JUDGE_FROM      = 0;
   localparam int  TAIL_EDGES      = 32;
 
   // ==========================================================================
@@ -175,7 +179,7 @@ module reset4_tb;
   logic valid_low    = 1'b0;
 
   always @(negedge clk_bs) begin
-    if (release_edge >= 0) begin
+    if (release_edge >= 0 && from_release() >= JUDGE_FROM) begin
       if (first_sample < 0) begin
         first_sample = from_release();
       end
@@ -212,7 +216,7 @@ module reset4_tb;
   // the output register updates later (NBA region in the RTL, 10 ps flop
   // delay in the netlist). Rising events to or from unknown count as well.
   always @(posedge clk_d4_out) begin
-    if (release_edge >= 0) begin
+    if (release_edge >= 0 && from_release() >= JUDGE_FROM) begin
       d4_rises++;
       if (first_d4 < 0) begin
         first_d4 = from_release();

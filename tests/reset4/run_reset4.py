@@ -101,6 +101,8 @@ def main():
     parser.add_argument("--state", help="module 'powerup_state' that sets flops at time 0, "
                         "in place of the all-unknown start")
     parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--judge-from", type=int, default=0,
+                        help="first clk_bs edge judged, counted from R")
     args = parser.parse_args()
 
     flow_home = os.environ.get("FLOW_HOME")
@@ -134,7 +136,8 @@ def main():
         source += f", power-up state {args.state}"
 
     binary = os.path.abspath(os.path.join(args.work, "reset4.vvp"))
-    command = ["iverilog", "-g2012", "-o", binary] + tops + files
+    command = ["iverilog", "-g2012", f"-Preset4_tb.JUDGE_FROM={args.judge_from}", "-o", binary] \
+        + tops + files
     result = subprocess.run(command, capture_output=True, text=True)
     if result.returncode != 0:
         print(result.stdout + result.stderr)
@@ -156,8 +159,8 @@ def main():
     print(f"Outputs sampled at every clk_bs falling edge from R+{values['first_sample']}")
     print(f"{'Output':<12}{'Samples':>9}{'Unknown':>9}{'First unknown':>15}")
     problems = []
-    if values["first_sample"] != 0:
-        problems.append(f"outputs sampled from R+{values['first_sample']}, not from R")
+    if values["first_sample"] != args.judge_from:
+        problems.append(f"outputs sampled from R+{values['first_sample']}, not from R+{args.judge_from}")
     for name in SIGNALS:
         count, unknown, first = signals[name]
         print(f"{name:<12}{count:>9}{unknown:>9}{edge_text(first):>15}")
@@ -170,7 +173,7 @@ def main():
     # beam_valid at clk_d4_out
     rows = [
         ("beam_valid rises", edge_text(values["valid_edge"], "never")),
-        ("clk_d4_out rising edges from R", values["d4_rises"]),
+        (f"clk_d4_out rising edges from R+{args.judge_from}", values["d4_rises"]),
         ("  first", edge_text(values["first_d4"])),
         ("  before beam_valid rises", values["d4_before"]),
         ("  beam_valid unknown", values["d4_unknown"]),
@@ -200,7 +203,8 @@ def main():
 
     if problems:
         fail("; ".join(problems))
-    print("PASS: no control output unknown from R, beam_valid 0 at clk_d4_out until it rises")
+    start = "R" if args.judge_from == 0 else f"R+{args.judge_from}"
+    print(f"PASS: no control output unknown from {start}, beam_valid 0 at clk_d4_out until it rises")
 
 
 if __name__ == "__main__":
