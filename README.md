@@ -323,7 +323,10 @@ the runs recorded in `runs/release_2_1.rst`, section 3.
   because Icarus takes the else branch of an `if` whose condition is
   unknown, so the sequence runs again on an unknown `beam_valid`. A
   pessimistic simulation, such as the gate netlist's, cannot clock a known
-  `clk_d4` edge in reset from that start.
+  `clk_d4` edge in reset from that start: on L4's base netlist
+  `clk_d4_out` is unknown until R+2 and `beam_valid` at R+10. The
+  netlist's run (`make reset4-netlist`) therefore judges from R+16, as
+  the RTL run did before release 2.1.
 - A power-up state can still cut a divided clock phase to one clk_bs
   period in the first reset, with the clk_d2 and clk_d4 domains in reset.
   The clock-phase and crossing assertions of the RTL judge from the first
