@@ -101,3 +101,55 @@ clock-phase assertion flagged. The divided domains are in reset then. The
 assertion and the crossing assertions now judge from the first release of
 rst_n on, and the extra gate edges come only while the counters are
 stopped.
+
+4 Layout
+========
+
+Run L4 is ``make layout`` on the RTL of f1126b0, from synthesis. Placement
+gave 58,685 cells (taps included) at 51.0% utilization, with +10.5 ps of
+clk_bs setup slack at SS with ideal clocks.
+
+4.1 Tree stage
+--------------
+
+The first tree stage overshot every tree, to a mean of 362.3 ps on clk_bs
+and 439.1 ps on clk_d4 at SS. The balance step of ``cts_balance.tcl``
+learns each delay cell's delay from its last round. One round read 6.4 ps
+for a fine cell, since one cell at each tree head moved the means little,
+and the next round, counting with that figure, placed two to four cells
+per tree that gave 15.9 ps each. A learned delay now only raises the step,
+and the stage was run again from placement. Its leaf table at SS, with
+placement parasitics and clock wires on M5 (``4_cts_clocks.rpt``), is
+given below beside L2's.
+
+=========================== ====== ========= ========= ========= =========
+Tree                        Sinks  L2 mean   L2 max    L4 mean   L4 max
+                                   (ps)      (ps)      (ps)      (ps)
+=========================== ====== ========= ========= ========= =========
+clk_bs_tree                 2,871  333.4     343.7     334.5     346.0
+clk_bs_fall_tree            40     335.7     344.2     338.0     346.7
+gated trees, each of 256    256    --        347.6     --        359.2
+clk_d2                      1,936  361.9     379.9     377.7     392.5
+clk_d4                      2,140  404.8     426.0     405.6     427.7
+=========================== ====== ========= ========= ========= =========
+
+4.2 Routing
+-----------
+
+Global routing had no overflow (15.3% of the resource used), with setup
+slack of +11.2 ps on clk_bs and +9.2 ps on clk_d4 at SS and hold slack of
++2.8 ps at FF, both corners loaded and the flow's margins. Detailed
+routing on twelve threads took 25 minutes and 27.8 GB and ended with no
+violation. The flow's final report of the base layout read -42.3 ps of
+setup on clk_bs at SS and -10.0 ps of hold at FF, both corners loaded.
+
+4.3 Timing ECO
+--------------
+
+The functional round found 97 clk_bs leaves over 341 ps at SS on the
+extracted parasitics. Two of them, in the write tree of ``u_wt3``, had no
+delay cell of their own: one read 364.5 ps, 74 um from the tree buffer
+ahead of it. The round now takes the rest off the delay cells ahead of
+the tree's clock gate, which moves the whole gated tree, and it took off
+both (22.7 and 22.1 ps). In all, 103 delay cells came off, 101 of them at
+leaves.
