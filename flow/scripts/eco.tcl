@@ -280,6 +280,63 @@ if {[llength $bs_pins]} {
   puts "ECO clk_bs leaves: no clk_bs in this mode, none trimmed"
 }
 
+# ============================================================================
+# clk_d4_out branch
+# ============================================================================
+
+# The tree builder hangs the clk_d4_out branch on the clk_d4 root buffer
+# beside the register tree, and puts its top buffer next to the port. In
+# run L4 the root buffer drove 152 um of wire to that buffer besides the
+# 72 um to the register tree, and clk_d4_out read 443.9 ps and clk_d4
+# 422.6 ps at SS against the 420 ps cap. The branch takes a root buffer of
+# its own, beside the first, and its top buffer moves to the middle of the
+# wire that feeds it.
+set d4_root [$block findInst clk_d4_root_buf]
+set branch_top "NULL"
+if {$d4_root ne "NULL"} {
+  set stage [[[[$block findBTerm clk_d4_out] getNet] getFirstOutput] getInst]
+  for {set step 0} {$step < 8} {incr step} {
+    set input [$stage findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+      break
+    }
+    set feeder [[[$input getNet] getFirstOutput] getInst]
+    if {[$feeder getName] eq [$d4_root getName]} {
+      set branch_top $stage
+      break
+    }
+    set stage $feeder
+  }
+}
+if {$branch_top ne "NULL"} {
+  set branch_root [odb::dbInst_create $block [$d4_root getMaster] clk_d4_out_root_buf]
+  lassign [$d4_root getLocation] root_x root_y
+  $branch_root setLocation $root_x $root_y
+  $branch_root setPlacementStatus PLACED
+  set branch_net [odb::dbNet_create $block clk_d4_out_root]
+  $branch_net setSigType CLOCK
+  [$branch_root findITerm A] connect [[$d4_root findITerm A] getNet]
+  [$branch_root findITerm Y] connect $branch_net
+  [$branch_top findITerm A] disconnect
+  [$branch_top findITerm A] connect $branch_net
+  set below [[[$branch_top findITerm Y] getNet] getITerms]
+  set load_x $root_x
+  set load_y $root_y
+  foreach iterm $below {
+    if {[$iterm getInst] ne $branch_top} {
+      lassign [[$iterm getInst] getLocation] load_x load_y
+    }
+  }
+  lassign [$branch_top getLocation] top_x top_y
+  $branch_top setLocation [expr {($root_x + $load_x) / 2}] [expr {($root_y + $load_y) / 2}]
+  puts [format "ECO clk_d4_out branch: root buffer %s added, top buffer %s moved from %.1f, %.1f to %.1f, %.1f um" \
+          [$branch_root getName] [$branch_top getName] [expr {$top_x / 1000.0}] [expr {$top_y / 1000.0}] \
+          [expr {($root_x + $load_x) / 2000.0}] [expr {($root_y + $load_y) / 2000.0}]]
+  global_connect
+} else {
+  puts "ECO clk_d4_out branch: no branch on clk_d4_root_buf, left as it is"
+}
+
 # Hold repair with the hold buffers, then setup repair without them
 unset_dont_use $hold_cells
 repair_timing_helper -hold
@@ -338,6 +395,9 @@ foreach inst [$block getInsts] {
       continue
     }
     incr moved
+    foreach {pin net_name} [dict get $before_nets $name] {
+      dict set changed $net_name 1
+    }
   } else {
     incr added
   }
