@@ -153,3 +153,60 @@ ahead of it. The round now takes the rest off the delay cells ahead of
 the tree's clock gate, which moves the whole gated tree, and it took off
 both (22.7 and 22.1 ps). In all, 103 delay cells came off, 101 of them at
 leaves.
+
+The round then repaired hold and setup (181 hold buffers) and routed
+2,229 nets again with no violation. The shift round added 54 cells and
+routed 226 nets again.
+
+5 Sign-off of L4
+================
+
+``make signoff-record`` on L4's finished layout (views, then ``signoff
+run signoff/uaru_dbf.toml --record``) printed:
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 4 items passed
+   FAIL  crossings    7 of 8 items passed
+         fail synchroniser/u_bs_regs.err_flags: u_capctl.done to u_apb.u_sync_cap.stage1[2]:
+         stage 1 of 2 (u_apb.u_sync_cap.stage1[2]) must feed one flip-flop of its own clock
+         and nothing else, and feeds scan_lockup_6_0, u_apb.u_sync_cap.q[2]
+   FAIL  slack        32 of 33 items passed
+         fail hold/func/FF: -0.003124 ns (at least 0), elem_in[45] to u_frontend.elem_q[45]$_SDFF_PN0_/D
+   SIGNOFF FAIL uaru_dbf (not signed off): 26 passed; failed: crossings, slack, rebuilt
+
+``rebuilt`` compares the committed views with the views built from this
+layout, and the committed views are still release 2.0's. ``crossings``
+fails because the scan stitching of this placement put a lockup latch
+after a synchronizer's first stage: the stitcher keeps first stages off
+the ends of chains, but not off the end of a clock domain's run inside a
+chain, where a lockup latch follows. ``slack`` misses hold by 3.1 ps on
+one element input at FF. Setup slack was +4.0 ps, power 34.384 mW (goal
+42.0) and power less the SRAMs 18.542 mW (goal 23.179), and every other
+check passed, DRC, LVS, IR and routing included. The recorded figures of
+``runs/signoff.csv`` were left at release 2.0's.
+
+The clock table at SS (``make clock-table-ss``) missed three caps, while
+FF passed:
+
+.. code-block:: text
+
+   clk_bs          6024    103.4    325.0    342.7    350  ok
+   clk_d2          1936    357.7    367.7    380.7    420  ok
+   clk_d4          2142    376.4    399.4    422.6    420  OVER
+   clk_d4_out         1    443.9    443.9    443.9    420  OVER
+   clk_bs/clk_d4          20     93.1     80  OVER   u_captrig.cap_start$_DFFE_PP_/CLK -> u_capctl.done$_SDFFE_PP0P_/CLK
+
+The clk_d4 root buffer drove 152 um of wire to the top buffer of the
+``clk_d4_out`` branch, which the tree builder had put next to the port
+buffer at the east edge, besides the 72 um to the register tree. Its
+output read 214.0 ps at SS and the branch's top buffer 294.7 ps. The
+``clk_d4_out`` port buffer is an HB3xp67, like most of the block's output
+buffers, which the flow uses at the ports for output hold. The later
+clk_d4 tree also widened the crossing skew from clk_bs, whose mean was
+325.0 ps against clk_d4's 399.4 ps.
+
+The beam_valid output arc of the built Liberty is slower than release
+2.0's (907.9 against 813.1 ps at SS at its first table point), since the
+output register now also feeds the reset sequence's read-back register
+on a clk_bs leaf.
