@@ -210,3 +210,28 @@ The beam_valid output arc of the built Liberty is slower than release
 2.0's (907.9 against 813.1 ps at SS at its first table point), since the
 output register now also feeds the reset sequence's read-back register
 on a clk_bs leaf.
+
+6 Run L5: timing ECO again on L4's base layout
+==============================================
+
+L5 runs both timing ECO rounds again on L4's base layout with the ECO of
+commit d3d0b60. Its functional round gives the ``clk_d4_out`` branch a
+root buffer of its own beside the clk_d4 root buffer and moves the
+branch's top buffer from 250.9, 86.1 um to 174.9, 81.3 um, the middle of
+its feeding wire. A moved cell's old nets are now routed again as well.
+The clock table at SS of L4 and L5 (``make clock-table-ss``):
+
+============== ====== ========= ========= ========= =========
+Figure         Cap    L4 (ps)   L5 (ps)   L5 mean   Result
+============== ====== ========= ========= ========= =========
+clk_bs         350    342.7     346.0     325.5     ok
+clk_d2         420    380.7     380.7     367.7     ok
+clk_d4         420    422.6     402.1     376.5     ok
+clk_d4_out     420    443.9     432.4     --        OVER
+clk_bs/clk_d4  80     93.1      67.0      --        ok
+============== ====== ========= ========= ========= =========
+
+At FF every figure is within its cap (clk_d4_out 276.0 ps on L4). The
+``clk_d4_out`` path still holds two BUFx12 tree buffers in series, the
+second driving only the port buffer, and the HB3xp67 port buffer. Taking
+out the second tree buffer was not tried.
