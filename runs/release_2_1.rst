@@ -235,3 +235,48 @@ At FF every figure is within its cap (clk_d4_out 276.0 ps on L4). The
 ``clk_d4_out`` path still holds two BUFx12 tree buffers in series, the
 second driving only the port buffer, and the HB3xp67 port buffer. Taking
 out the second tree buffer was not tried.
+
+7 Sign-off and own checks of L5
+===============================
+
+``make views`` and then ``signoff run signoff/uaru_dbf.toml`` on L5
+printed:
+
+.. code-block:: text
+
+   FAIL  rebuilt      1 of 4 items passed
+   FAIL  crossings    7 of 8 items passed
+   PASS  slack        33 of 33 items passed
+   FAIL  record       17 of 18 items passed
+         fail synth_cells: 52377, recorded as 53511 (within 1.07e+03)
+   SIGNOFF FAIL uaru_dbf (not signed off): 27 passed; failed: crossings, rebuilt, record
+
+``crossings`` fails on the same lockup latch after ``u_apb.u_sync_cap``'s
+first stage as on L4, since L5 keeps L4's placement and scan chains.
+``rebuilt`` and ``record`` compare with release 2.0's committed views and
+recorded figures, which were left as they are. Setup slack was +6.5 ps,
+hold slack +4.7 ps, power 34.387 mW and power less the SRAMs 18.544 mW.
+
+The own checks on L5 gave the results below (runs of this session, with
+the files of the head).
+
+=================================== ============================================
+Check                               Result
+=================================== ============================================
+``make resets``                     pass, 4 of 4 cases
+``make scan-shift``                 pass, 16 chains
+``make reset4-netlist``             pass, judged from R+16
+``make vt-share-final``             pass, SLVT 12.81%
+``make check-final``                pass
+``make clock-table-ss``             fail, ``clk_d4_out`` 432.4 ps over 420
+``make clock-table-ff``             pass
+``make shift-pairs-ss``, ``-ff``    pass, 73.9 and 61.4 ps
+``make abstract-check``             pass at SS and FF
+``make hold-margin``                fail, north outputs at SS and TT
+=================================== ============================================
+
+``make hold-margin`` reported ``prdata[23]`` needing 295.1 ps of hold
+margin at SS and 191.7 ps at TT, over the 220 and 150 ps of the
+integration notes, section 7. That was not examined further. The
+``beam_valid`` output arc of L5's views is 885.0 ps at SS at its first
+table point, against release 2.0's 813.1 ps.

@@ -10,11 +10,11 @@ hold 256 beam states each, a sync strobe switches beams in 4 clk_bs cycles,
 two 256x64 buffers capture outputs for array calibration, and an APB3 register
 file runs on its own clock.
 
-![Routed uaru_dbf, run L3](runs/route.png)
+![Routed uaru_dbf, run L5](runs/route.png)
 
-The picture shows the finished layout of run L3 (release 2.0: L2's base
-layout, flow of commit f693d0f, then both timing ECO rounds of commit
-ef74dad), supplies hidden: the four
+The picture shows the finished layout of run L5 (release 2.1, not signed
+off: L4's base layout, RTL of commit f1126b0 and flow of 3dbddb7, then
+both timing ECO rounds of commit d3d0b60), supplies hidden: the four
 weight tables along the north edge, the two capture buffers in the south,
 element inputs on the west edge, beam outputs on the east edge, APB on the
 north.
@@ -25,10 +25,16 @@ Release 2.1 mends four defects at the resets and the clk_d4 crossing
 (section "Release 2.1" below, `runs/release_2_1.rst`). Its RTL, its tests
 and the documents are in place: every new test fails on the RTL of
 f4012fc and passes on the mended RTL, and the locked bench, coverage and
-mutants pass on it. Its layout, run L4 (`make layout` from synthesis), is
-not yet finished, so release 2.1 is not signed off. The figures and the
-picture below are still those of release 2.0 (run L3), whose RTL is that
-of f4012fc.
+mutants pass on it. Its layout is run L5, which `make layout` builds at the
+head (L4's base layout with the timing ECO of d3d0b60). Release 2.1 is
+not signed off: on L5, `signoff run signoff/uaru_dbf.toml` printed
+SIGNOFF FAIL (27 passed; failed: crossings, rebuilt, record), and the
+clock table at SS puts `clk_d4_out` at
+432.4 ps, 12.4 ps over its cap (section "Release 2.1"). The hand-off
+views in `views/` and the recorded figures in `runs/signoff.csv` stay
+release 2.0's (run L3), which is the release to hand off; the integration
+notes give its figures. CI passed in 720 s on a fresh clone of 292a616,
+whose code equals the head's but for the ECO's `clk_d4_out` branch.
 
 Figures of releases 1.0 and 1.1 are from commit 6dcfb03 and the runs
 named with them. Figures of release 2.0 are from run L3: L2's base layout
@@ -88,8 +94,9 @@ with a release build routing beside it); release 2.0's sign-off on run
 L3 (SIGNOFF PASS, and with `--release`), its power goals, clock caps,
 shift-pair skews and views; CI in 1,174 s on a fresh clone of 7112514.
 
-Open: the clock nets that the timing ECO's router rewires (release 2.0
-asks that they keep their wires), and the known weaknesses below.
+Open: release 2.1's sign-off (section "Release 2.1"), the clock nets
+that the timing ECO's router rewires (release 2.0 asks that they keep
+their wires), and the known weaknesses below.
 
 ## Targets and results
 
@@ -250,11 +257,55 @@ the runs recorded in `runs/release_2_1.rst`, section 3.
 | `make reset4`, from R, three starts | fail: `beam_valid` unknown or 1 at R+10 | pass |
 | Bench, coverage, mutants (`signoff --only lock,design,bench,coverage,mutants`) | pass | pass |
 
+The layout was built again from synthesis (run L4), and both timing ECO
+rounds were then run again on L4's base layout with a fix for the
+`clk_d4_out` branch (run L5, `runs/release_2_1.rst`, sections 4 to 6).
+Two flow fixes came out of L4: the tree balance no longer learns a delay
+cell's delay downwards (its first tree stage overshot every tree by up to
+62 ps), and the timing ECO takes the delay cells ahead of a gated tree's
+clock gate when a late leaf has none of its own. The table gives L5's
+figures against release 2.0's.
+
+| Target | Bound | Release 2.0 (L3) | Release 2.1 (L5) | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS | FAIL: `crossings`, and `rebuilt` and `record` against release 2.0's views and figures | `signoff` |
+| Setup, hold, both modes, all corners | no negative slack | +18.8, +5.0 ps | +6.5, +4.7 ps | `signoff` slack |
+| Power, workload, TT | at most 42.0 mW | 34.391 mW | 34.387 mW | `signoff` power |
+| Power less the SRAMs | at most 23.179 mW | 18.549 mW | 18.544 mW | `signoff` power |
+| Clock table SS, insertion | 350 / 420 ps | 340.8, 360.4, 397.8, 414.5 ps | 346.0, 380.7, 402.1, 432.4 ps (`clk_d4_out` over) | `make clock-table-ss` |
+| Clock table FF | as above | pass | pass | `make clock-table-ff` |
+| Skews and crossings, SS | 80 ps | at most 59.1 ps | at most 67.0 ps | `make clock-table-ss` |
+| Scan shift, four-state reset of the netlist (from R+16), reset and crossing cases, Vt share | pass | pass | pass, pass, pass, SLVT 12.81% | own checks |
+| Shift-mode pairs, SS / FF | 80 ps | 58.2 / 48.2 ps | 73.9 / 61.4 ps | `make shift-pairs-ss/-ff` |
+| Abstract check, SS and FF | pass | pass | pass (views built from L5) | `make abstract-check` |
+| Chip-level hold margins | cover every port | pass | fail at SS and TT: `prdata[23]` needs 295.1 ps at SS against the stated 220 ps | `make hold-margin` |
+
+Still open for release 2.1:
+
+- The scan stitching put a lockup latch after the first stage of the
+  synchronizer `u_apb.u_sync_cap` (bit 2) on chain 6, which `crossings`
+  fails. The stitcher keeps first stages off chain ends but not off the end
+  of a clock domain's run inside a chain. Mending it means placing and
+  routing again.
+- `clk_d4_out` at 432.4 ps at SS, 12.4 ps over its cap. Its branch still
+  has two BUFx12 in series, the second driving only the HB3xp67 port
+  buffer.
+- The north outputs' hold margin: on L5, `prdata[23]` needs 295.1 ps at
+  SS and 191.7 ps at TT, over the 220 and 150 ps that the integration
+  notes, section 7, state. Not examined further.
+- `rebuilt` and `record` compare L5 with release 2.0's committed views and
+  recorded figures, which stay as they are until release 2.1 is signed
+  off; `record` differs only in the synthesized cell count (52,377 against
+  53,511).
+- The `beam_valid` output arc of L5 is slower than release 2.0's (885.0 against
+  813.1 ps at SS at its first table point), since its register also feeds
+  the reset sequence's read-back register on a clk_bs leaf.
+
 ## Known weaknesses
 
-- The clk_bs tree meets its cap with 4.4 ps to spare at SS (run C6), and
-  release 2.0's with 9.2 ps (run L3), less than the 15 ps that the
-  specification's budget keeps (section 6.3).
+- The clk_bs tree meets its cap with 4.4 ps to spare at SS (run C6),
+  release 2.0's with 9.2 ps (run L3) and L5's with 4.0 ps, less than the
+  15 ps that the specification's budget keeps (section 6.3).
 - The block's VDD share keeps 0.09% (0.6 mV) to spare, at a top-row end
   west of weight table 0 where two clock buffers stand 2.1 to 2.3 um of
   rail from a strap (`runs/ir_share.rst`).
@@ -401,7 +452,9 @@ given with release 2.0.
 
 A full `make signoff` takes about three hours on this machine. In run L2,
 `make layout` took about 2 hours to the base layout (detailed routing 65
-minutes at twelve threads and 27 GB) and each ECO round about 50 minutes.
+minutes and 27 GB) and each ECO round about 50 minutes. In run L4, on
+twelve threads, the base layout took about 70 minutes from synthesis
+(detailed routing 25 minutes, 27.8 GB) and both ECO rounds 53 minutes.
 
 ## Rebuilding releases 1.0 and 1.1
 
