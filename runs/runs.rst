@@ -51,7 +51,11 @@ slack and hold are sign-off's; its cells are the standard cells without
 taps, fillers and decaps. L3 runs both timing ECO rounds again on L2's
 base layout with the ECO of commit ef74dad; its slack and hold are
 sign-off's, and its cells are counted as in the power breakdown (all
-cells less the physical ones).
+cells less the physical ones). L4 is ``make layout`` from synthesis on
+release 2.1's RTL (commit f1126b0) with the flow of 3dbddb7 and the ECO
+of a48f1c3, on twelve threads, and L5 runs both timing ECO rounds again
+on L4's base layout with the ECO of d3d0b60 (``runs/release_2_1.rst``);
+their slack and hold are sign-off's.
 
 ===== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========
 Run   RTL      N1    Stage      clk_bs WNS   clk_bs TNS   Worst      Hold   Overfl DRC    Cells  Util.
@@ -91,4 +95,6 @@ T1-13 7a5f92b  7     tree       --           --           --         --     --  
 L1    7a5f92b  7     glob. rt.  +10.1        0            --         +5.9   0      --     --     --
 L2    f693d0f  7     GDS, ECO   +18.8        0            --         +4.8   0      0      60,330 --
 L3    ef74dad  7     ECO        +18.8        0            --         +5.0   0      0      60,314 --
+L4    f1126b0  7     GDS, ECO   +4.0         0            --         -3.1   0      0      --     51.0%
+L5    f1126b0  7     ECO        +6.5         0            --         +4.7   0      0      --     --
 ===== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========
