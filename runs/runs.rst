@@ -95,6 +95,6 @@ T1-13 7a5f92b  7     tree       --           --           --         --     --  
 L1    7a5f92b  7     glob. rt.  +10.1        0            --         +5.9   0      --     --     --
 L2    f693d0f  7     GDS, ECO   +18.8        0            --         +4.8   0      0      60,330 --
 L3    ef74dad  7     ECO        +18.8        0            --         +5.0   0      0      60,314 --
-L4    f1126b0  7     GDS, ECO   +4.0         0            --         -3.1   0      0      --     51.0%
+L4    f1126b0  7     GDS, ECO   +4.0         0            --         -3.1   0      0      --     --
 L5    f1126b0  7     ECO        +6.5         0            --         +4.7   0      0      --     --
 ===== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========
