@@ -32,8 +32,10 @@ SIGNOFF FAIL (27 passed; failed: crossings, rebuilt, record), and the
 clock table at SS puts `clk_d4_out` at
 432.4 ps, 12.4 ps over its cap (section "Release 2.1"). The hand-off
 views in `views/` and the recorded figures in `runs/signoff.csv` stay
-release 2.0's (run L3), which is the release to hand off; the integration
-notes give its figures. CI passed in 720 s on a fresh clone of 292a616,
+release 2.0's (run L3), the last release signed off, whose RTL still
+has the four defects; the integration notes give its figures. Release
+2.1's figures are from runs L4 and L5 with the files of commit d3d0b60
+and the checks of this commit's parent. CI passed in 720 s on a fresh clone of 292a616,
 whose code equals the head's but for the ECO's `clk_d4_out` branch.
 
 Figures of releases 1.0 and 1.1 are from commit 6dcfb03 and the runs
