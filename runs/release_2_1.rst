@@ -280,3 +280,9 @@ margin at SS and 191.7 ps at TT, over the 220 and 150 ps of the
 integration notes, section 7. That was not examined further. The
 ``beam_valid`` output arc of L5's views is 885.0 ps at SS at its first
 table point, against release 2.0's 813.1 ps.
+
+``make bad-inputs`` did not run on L5: its prerequisite
+``latency-compare-ss`` runs the clock table at SS first, which fails on
+``clk_d4_out``, so the latency comparison and every bad input after it
+were left out. The bad inputs of the reset checks had been run by hand
+(section 3); the others were not run on L5.

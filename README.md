@@ -292,6 +292,10 @@ Still open for release 2.1:
 - `clk_d4_out` at 432.4 ps at SS, 12.4 ps over its cap. Its branch still
   has two BUFx12 in series, the second driving only the HB3xp67 port
   buffer.
+- `make bad-inputs` did not run on L5: its prerequisite
+  `latency-compare-ss` stops where the clock table at SS fails. The six
+  bad inputs of the reset checks were run by hand with that target's
+  commands, and each failed as it must (`runs/release_2_1.rst`, section 3).
 - The north outputs' hold margin: on L5, `prdata[23]` needs 295.1 ps at
   SS and 191.7 ps at TT, over the 220 and 150 ps that the integration
   notes, section 7, state. Not examined further.
