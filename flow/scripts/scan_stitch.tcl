@@ -294,32 +294,43 @@ for {set c 0} {$c < $chain_count} {incr c} {
   incr start $length
 }
 
-# No chain ends on a synchronizer's first stage
+# No synchronizer first stage ends a run of one clock domain: at a chain's
+# end it would feed the scan_out gate, before a lockup latch the latch.
+# Either load breaks the rule that a first stage feeds one flop of its own
+# clock. Such a stage swaps places with the nearest earlier flop of its run
+# that is not a first stage.
 set moved 0
 for {set c 0} {$c < $chain_count} {incr c} {
   set chain [lindex $chains $c]
   set last [expr {[llength $chain] - 1}]
-  set tail [[lindex $chain $last] getName]
-  if {![dict exists $first_stage $tail]} {
-    continue
-  }
-  set swap -1
-  for {set k [expr {$last - 1}]} {$k >= 0} {incr k -1} {
-    set name [[lindex $chain $k] getName]
-    if {![dict exists $first_stage $name] && $domain($name) eq $domain($tail)
-        && $fall($name) == $fall($tail)} {
-      set swap $k
-      break
+  for {set k 0} {$k <= $last} {incr k} {
+    set tail [[lindex $chain $k] getName]
+    if {$k < $last && $domain([[lindex $chain [expr {$k + 1}]] getName]) eq $domain($tail)} {
+      continue
     }
+    if {![dict exists $first_stage $tail]} {
+      continue
+    }
+    set swap -1
+    for {set j [expr {$k - 1}]} {$j >= 0} {incr j -1} {
+      set name [[lindex $chain $j] getName]
+      if {$domain($name) ne $domain($tail) || $fall($name) != $fall($tail)} {
+        break
+      }
+      if {![dict exists $first_stage $name]} {
+        set swap $j
+        break
+      }
+    }
+    if {$swap < 0} {
+      error "scan_stitch: chain $c has a run of $domain($tail) that can only end on the synchronizer stage $tail"
+    }
+    set other [lindex $chain $swap]
+    lset chain $swap [lindex $chain $k]
+    lset chain $k $other
+    incr moved
   }
-  if {$swap < 0} {
-    error "scan_stitch: chain $c can only end on the synchronizer stage $tail"
-  }
-  set other [lindex $chain $swap]
-  lset chain $swap [lindex $chain $last]
-  lset chain $last $other
   lset chains $c $chain
-  incr moved
 }
 
 # Ports to chains by position along the south edge
@@ -461,7 +472,7 @@ if {[$tie_net getITermCount] > 1} {
 odb::dbInst_destroy $tie
 odb::dbNet_destroy $tie_net
 
-puts "scan_stitch: $total flops in $chain_count chains, $total_lockups lockup latches, [dict size $first_stage] synchronizer first stages kept off chain ends ($moved moved)"
+puts "scan_stitch: $total flops in $chain_count chains, $total_lockups lockup latches, [dict size $first_stage] synchronizer first stages kept off the ends of domain runs ($moved moved)"
 puts "scan_stitch: [llength $early] early tap flops left out, [llength $dividers] of them divider flops"
 puts [format "scan_stitch: chain wire about %.0f um" [expr {double($total_wire) / $micron}]]
 
