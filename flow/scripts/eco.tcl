@@ -337,6 +337,26 @@ if {$branch_top ne "NULL"} {
   puts "ECO clk_d4_out branch: no branch on clk_d4_root_buf, left as it is"
 }
 
+# The port buffers that the flow puts on the outputs are hold buffers
+# (HB3xp67), which suit data ports. On clk_d4_out the hold buffer is a
+# delay in the forwarded clock: in run L5 it took the port's slew to
+# 192 ps, and clk_d4_out read 432.4 ps at SS against its 420 ps cap with
+# its branch already rebuilt. It takes a plain clock buffer, with the
+# second of the branch's buffers beside it as its driver.
+set port_buffer [[[$block findBTerm clk_d4_out] getNet] getFirstOutput]
+if {$port_buffer ne "NULL" && [string match HB* [[[$port_buffer getInst] getMaster] getName]]} {
+  set port_buffer [$port_buffer getInst]
+  set old_master [[$port_buffer getMaster] getName]
+  set new_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+  if {$new_master eq "NULL"} {
+    utl::error FLW 971 "eco.tcl: no BUFx4f_ASAP7_75t_SL for the clk_d4_out port buffer"
+  }
+  $port_buffer swapMaster $new_master
+  puts "ECO clk_d4_out port buffer: [$port_buffer getName] from $old_master to [$new_master getName]"
+} else {
+  puts "ECO clk_d4_out port buffer: no hold buffer at the port, left as it is"
+}
+
 # Hold repair with the hold buffers, then setup repair without them
 unset_dont_use $hold_cells
 repair_timing_helper -hold
