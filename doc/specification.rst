@@ -960,8 +960,9 @@ load takes about 8.1 us at 100 MHz. Each chain stays on one clock
 tree where it can, and a DLLx1 lockup latch is inserted where a chain crosses
 from one tree to another. The falling-edge flops, which are the SRAM input
 registers, go at the heads of the chains ahead of every rising-edge flop, so
-that no captured bit is overwritten in the first shift. No chain ends on the
-first stage of a synchronizer. Clock gates are ICG cells with SE tied to
+that no captured bit is overwritten in the first shift. No run of one
+clock domain inside a chain ends on the first stage of a synchronizer, so
+that no first stage feeds a lockup latch or a chain's output gate. Clock gates are ICG cells with SE tied to
 ``scan_en``. ``scan_out`` is tied low in the RTL until the chains are
 stitched.
 
