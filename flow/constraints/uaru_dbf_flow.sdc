@@ -10,11 +10,3 @@
 set ::uaru_divided_source multiplexer
 source $::env(UARU_FLOW)/constraints/uaru_dbf_func.sdc
 unset ::uaru_divided_source
-
-# The chip times hold at the APB outputs with the margin of the integration
-# notes, section Chip-level hold, which covers the spread between the
-# shortest and the longest clock-to-output path of the read multiplexer. The
-# 5.5 ns output budget leaves the longest path unsized, so the flow asks it to
-# arrive 0.7 ns after the pclk edge, less the clock uncertainty. Sign-off, the
-# views and the timing ECO read the functional budget.
-set_output_delay {*}[at_mean_arrival pclk] -max 9000 [get_ports {prdata[*] pready pslverr}]

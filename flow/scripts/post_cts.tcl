@@ -40,6 +40,16 @@ set ::clock_tree_built 1
 source $::env(UARU_SDC_FILE)
 set_propagated_clock [all_clocks]
 
+# The chip times hold at the APB outputs with the margin of the integration
+# notes, section Chip-level hold, which covers the spread between the
+# shortest and the longest clock-to-output path of the read multiplexer.
+# The 5.5 ns output budget leaves the longest path unsized, so timing repair
+# here asks it to arrive 0.7 ns after the pclk edge, less the clock
+# uncertainty. It is set after the tree, since with it in the flow's SDC
+# timing-driven placement came out otherwise and the tree with it (run L6).
+# Sign-off, the views and the timing ECO read the functional budget.
+set_output_delay {*}[at_mean_arrival pclk] -max 9000 [get_ports {prdata[*] pready pslverr}]
+
 # ============================================================================
 # Scan enable and test mode trees, port buffers
 # ============================================================================
