@@ -361,6 +361,17 @@ if {$port_buffer ne "NULL" && [string match HB* [[[$port_buffer getInst] getMast
 unset_dont_use $hold_cells
 repair_timing_helper -hold
 set_dont_use $hold_cells
+
+# The APB outputs take the target of post_cts.tcl again, tighter, on the
+# routed parasitics. In run L6 prdata[7] arrived 774.1 ps after pclk at SS
+# through the core reset synchronizer's output (fanout 19, 212 ps slew)
+# and an OR3, against 398.1 ps on its shortest path, and needed 315.3 ps of
+# chip hold margin against the 220 ps stated. The target stays set for the
+# rest of the round; sign-off and the views read the functional budget.
+if {[string match *_func.sdc $::env(UARU_ECO_MODE_SDC)]} {
+  set_output_delay {*}[at_mean_arrival pclk] -max 9150 [get_ports {prdata[*] pready pslverr}]
+  puts "ECO APB outputs: setup target 0.55 ns after the pclk edge, less the clock uncertainty"
+}
 repair_timing_helper -setup
 
 # Only new, resized and moved cells move in legalization. Run C6's first
