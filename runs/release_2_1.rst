@@ -286,3 +286,61 @@ table point, against release 2.0's 813.1 ps.
 ``clk_d4_out``, so the latency comparison and every bad input after it
 were left out. The bad inputs of the reset checks had been run by hand
 (section 3); the others were not run on L5.
+
+8 Run L6: placement again with the stitch fix
+=============================================
+
+L6 is ``make layout`` from synthesis with the files of commit 5b313b9
+(functional and shift ECO rounds included). Two changes came in: the scan
+stitcher keeps a synchronizer's first stage off the end of every run of
+one clock domain inside a chain, not only off chain ends (3 stages moved
+on L7, 2 on L6), and the flow's SDC asked the APB outputs to arrive
+0.7 ns after pclk, less the clock uncertainty, so that timing repair
+sizes the read multiplexer's longest path. The timing ECO also gives the
+``clk_d4_out`` port the plain clock buffer BUFx4f in place of the hold
+buffer HB3xp67 that the flow puts on every output.
+
+Synthesis and floorplan came out equal to L5's, file for file but for the
+SDC. With the APB target in the SDC, timing-driven global placement
+repaired otherwise (90.573 against 90.632 um2 in its first pass), and
+placement and tree differed from there. The tree stage found the latest
+clk_bs leaves at 377.5 ps (L5: 322.7 ps): a BUFx16f repeater that
+repair had put on a leaf-level net drove eleven leaf buffers spread over
+85 um in the north-west, and those leaves came 30 to 50 ps after the
+rest. Leaf balance then raised every other leaf towards them and
+overshot on the weight tree of ``u_wt2`` to 510.9 ps: the tree builder
+had left registers on ``clkbuf_1_0__f_u_wt2.u_gate_weights.gclk``, a
+net that also drives leaf buffers, so the balance took it for a leaf
+and its eight delay cells delayed the whole tree below it.
+
+The ECO's functional round found 206 clk_bs leaves over 341 ps and took
+out 320 delay cells, but the north-west leaves and the ``u_wt2`` weight
+tree had none left. The clock table gave:
+
+.. code-block:: text
+
+   SS  clk_bs          6024     95.2    330.9    386.8    350  OVER
+   SS  clk_d4_out         1    318.1    318.1    318.1    420  ok
+   SS  clk_bs              33408     80.2     80  OVER   u_wt0.sram_wdata[236]$_DFF_N_/CLK -> u_wt0.u_sram.u_ram/clk
+   FF  clk_bs              33408     85.9     80  OVER   u_wt1.u_sram.u_ram/clk -> u_wt1.read_row[9]$_DFF_P_/CLK
+
+The port buffer change took ``clk_d4_out`` from 432.4 ps (L5) to
+318.1 ps at SS. ``make scan-shift``, ``make vt-share-final`` (SLVT
+12.54%) and ``make check-final`` passed. ``make hold-margin`` still fell
+short: ``prdata[7]`` needed 315.3 ps at SS and 213.8 ps at TT. Its
+longest path at SS (774.1 ps) starts at the core reset synchronizer's
+output ``u_apb.u_sync_core.q``, which drives 19 pins with a 212 ps slew,
+then a BUFx2 with 18 loads and an OR3; its shortest (398.1 ps) runs from
+``u_apb.quick_data[7]`` through the OAI21 that both share. The flow's
+target had been met on placement estimates (pclk +43 ps after the tree)
+but not after routing, and the ECO repaired against the functional
+budget only. L6 was not signed off.
+
+Three changes followed. The APB target moved from the flow's SDC to the
+timing repair after the tree (``post_cts.tcl``), where it cannot move
+placement; the ECO's functional round sets a tighter target, 0.55 ns,
+for its setup repair on the routed parasitics. Leaf balance still takes
+a net that drives both registers and buffers for a leaf; that is listed
+as a weakness and was not changed, so that the tree of L5's placement
+comes out as before. Whether L5's tree holds such a net was not
+checked.
