@@ -334,7 +334,14 @@ then a BUFx2 with 18 loads and an OR3; its shortest (398.1 ps) runs from
 ``u_apb.quick_data[7]`` through the OAI21 that both share. The flow's
 target had been met on placement estimates (pclk +43 ps after the tree)
 but not after routing, and the ECO repaired against the functional
-budget only. L6 was not signed off.
+budget only. ``make signoff-record`` had also run on L6 (views, then ``signoff run
+signoff/uaru_dbf.toml --record``) and printed SIGNOFF FAIL, 28 passed,
+failed: clocks. ``crossings`` passed with the mended stitching, and
+``rebuilt`` and ``slack`` passed (setup +0.3 ps, hold +1.3 ps, power
+34.651 mW, power less the SRAMs 18.809 mW). ``clocks`` failed the port
+skew of clk_bs at every corner, 42.9 ps at SS against 41.7 ps, at
+``u_wt1.strobe`` on the late north-west leaves. Its views and recorded
+figures are not kept: the repository's stay release 2.0's.
 
 Three changes followed. The APB target moved from the flow's SDC to the
 timing repair after the tree (``post_cts.tcl``), where it cannot move
@@ -344,3 +351,26 @@ a net that drives both registers and buffers for a leaf; that is listed
 as a weakness and was not changed, so that the tree of L5's placement
 comes out as before. Whether L5's tree holds such a net was not
 checked.
+
+9 Run L7: L5's placement with the mended stitching
+==================================================
+
+L7 is ``make layout`` with the files of the head (APB target after the
+tree, and in the ECO). Synthesis, floorplan and global placement came
+out equal to L5's (the same wire length at every placement pass), the
+stitcher moved three first stages off the ends of domain runs, and the
+tree stage found the latest clk_bs leaves at 324.7 ps (L5: 322.7 ps).
+After the tree, pclk read +43.1 ps of setup slack against the 0.7 ns APB
+target on placement estimates.
+
+The functional ECO round stopped twice in detailed routing with DRT-1231
+on scan enable pins of nets it had not changed; each pin went into
+``flow/eco_access_pins.txt`` and the round was run again. The third run
+found 91 clk_bs leaves over 341 ps and took out 104 delay cells, rebuilt
+the ``clk_d4_out`` branch and port buffer as in L6, and met the 0.55 ns
+APB target with 32 threshold-voltage swaps (23 endpoints, -67.4 ps before).
+It finished with setup +24.6 ps and hold -99.5 ps on global-route
+estimates of the changed nets, a figure the earlier rounds also showed
+before extraction (L5: -72.3 ps). The session's time ran out there: the
+shift round, views, sign-off and the own checks of L7 were not run, and
+the run was stopped.

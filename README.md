@@ -25,18 +25,27 @@ Release 2.1 mends four defects at the resets and the clk_d4 crossing
 (section "Release 2.1" below, `runs/release_2_1.rst`). Its RTL, its tests
 and the documents are in place: every new test fails on the RTL of
 f4012fc and passes on the mended RTL, and the locked bench, coverage and
-mutants pass on it. Its layout is run L5, which `make layout` builds at the
-head (L4's base layout with the timing ECO of d3d0b60). Release 2.1 is
-not signed off: on L5, `signoff run signoff/uaru_dbf.toml` printed
-SIGNOFF FAIL (27 passed; failed: crossings, rebuilt, record), and the
-clock table at SS puts `clk_d4_out` at
-432.4 ps, 12.4 ps over its cap (section "Release 2.1"). The hand-off
-views in `views/` and the recorded figures in `runs/signoff.csv` stay
-release 2.0's (run L3), the last release signed off, whose RTL still
-has the four defects; the integration notes give its figures. Release
-2.1's figures are from runs L4 and L5 with the files of commit d3d0b60
-and the checks of this commit's parent. CI passed in 720 s on a fresh clone of 292a616,
-whose code equals the head's but for the ECO's `clk_d4_out` branch.
+mutants pass on it. Release 2.1 is not signed off. Its last finished
+layout with sign-off is run L5 (L4's base layout with the timing ECO of
+d3d0b60), on which `signoff run signoff/uaru_dbf.toml` printed SIGNOFF
+FAIL (27 passed; failed: crossings, rebuilt, record), and the clock table
+at SS put `clk_d4_out` at 432.4 ps, 12.4 ps over its cap (section
+"Release 2.1"). Run L6 (files of 5b313b9) mended the scan stitching and
+`clk_d4_out` but came out with a later clk_bs tree and still missed the
+chip hold margin of the APB outputs; it was not signed off. Run L7, which
+`make layout` builds at the head, keeps L5's placement and tree with the
+mended stitching; it was stopped after its functional ECO round, so
+its shift round, views, sign-off and own checks were not run
+(`runs/release_2_1.rst`, sections 8 and 9). L6's sign-off printed
+SIGNOFF FAIL with 28 passed, failed only `clocks` (clk_bs port skew
+42.9 ps at SS against 41.7), with `crossings` passing. The hand-off views in `views/` and the recorded figures in
+`runs/signoff.csv` stay release 2.0's (run L3), the last release signed
+off, whose RTL still has the four defects; the integration notes give
+its figures. Release 2.1's figures below are from runs L4 and L5 with the
+files of commit d3d0b60, and L6's from its own run record section. CI
+passed in 591 s on a fresh clone of 85b86d2, whose RTL and tests equal
+the head's; the head changes the flow and documents only, and CI was not
+run on it.
 
 Figures of releases 1.0 and 1.1 are from commit 6dcfb03 and the runs
 named with them. Figures of release 2.0 are from run L3: L2's base layout
@@ -284,28 +293,37 @@ figures against release 2.0's.
 
 Still open for release 2.1:
 
-- The scan stitching put a lockup latch after the first stage of the
-  synchronizer `u_apb.u_sync_cap` (bit 2) on chain 6, which `crossings`
-  fails. The stitcher keeps first stages off chain ends but not off the end
-  of a clock domain's run inside a chain. Mending it means placing and
-  routing again.
-- `clk_d4_out` at 432.4 ps at SS, 12.4 ps over its cap. Its branch still
-  has two BUFx12 in series, the second driving only the HB3xp67 port
-  buffer.
-- `make bad-inputs` did not run on L5: its prerequisite
+- Sign-off of a release 2.1 layout. L7 (`make layout` at the head) has
+  finished its functional ECO round only; its shift round, views,
+  `make signoff-record`, the own checks and `make bad-inputs` are to run.
+- The scan stitching of L4 and L5 put a lockup latch after the first
+  stage of `u_apb.u_sync_cap` (bit 2), which `crossings` fails. The
+  stitcher now keeps first stages off the end of every clock-domain run;
+  `crossings` passed on L6 with it, and L7 uses it.
+- `clk_d4_out` was 432.4 ps at SS on L5, 12.4 ps over its cap. The ECO
+  now gives its port a plain clock buffer in place of the hold buffer
+  HB3xp67: 318.1 ps on L6. Not yet measured on L7.
+- The north outputs' hold margin: `prdata` needed 295.1 ps (L5) and
+  315.3 ps (L6) at SS against the 220 ps of the integration notes,
+  section 7, because the core reset synchronizer's output now gates the
+  read data and drives it through a slow, high-fanout path. The flow now
+  targets those paths after the tree and in the ECO (L7); not yet
+  measured on L7.
+- The clk_bs port skew: 42.9 ps at SS against 41.7 ps on L6, whose tree
+  came out later; L7's tree is L5's, which had passed it.
+- `make bad-inputs` did not run on L5 or L6, since its prerequisite
   `latency-compare-ss` stops where the clock table at SS fails. The six
   bad inputs of the reset checks were run by hand with that target's
   commands, and each failed as it must (`runs/release_2_1.rst`, section 3).
-- The north outputs' hold margin: on L5, `prdata[23]` needs 295.1 ps at
-  SS and 191.7 ps at TT, over the 220 and 150 ps that the integration
-  notes, section 7, state. Not examined further.
-- `rebuilt` and `record` compare L5 with release 2.0's committed views and
-  recorded figures, which stay as they are until release 2.1 is signed
-  off; `record` differs only in the synthesized cell count (52,377 against
-  53,511).
-- The `beam_valid` output arc of L5 is slower than release 2.0's (885.0 against
-  813.1 ps at SS at its first table point), since its register also feeds
-  the reset sequence's read-back register on a clk_bs leaf.
+- The `beam_valid` output arc of L5 is slower than release 2.0's (885.0
+  against 813.1 ps at SS at its first table point), since its register
+  also feeds the reset sequence's read-back register on a clk_bs leaf.
+- The tree balance takes a clock net that drives both registers and
+  buffers for a leaf, and its delay cells then delay the whole subtree:
+  on L6 a gated weight tree went to 510.9 ps that way. Not mended.
+- The timing ECO's detailed routing can stop with DRT-1231 on scan
+  enable pins of nets it did not change; each such pin is added to
+  `flow/eco_access_pins.txt` by hand.
 
 ## Known weaknesses
 
