@@ -43,9 +43,8 @@ SIGNOFF FAIL with 28 passed, failed only `clocks` (clk_bs port skew
 off, whose RTL still has the four defects; the integration notes give
 its figures. Release 2.1's figures below are from runs L4 and L5 with the
 files of commit d3d0b60, and L6's from its own run record section. CI
-passed in 591 s on a fresh clone of 85b86d2, whose RTL and tests equal
-the head's; the head changes the flow and documents only, and CI was not
-run on it.
+passed in 496 s on a fresh clone of 84b7071, whose files equal the
+head's but for this paragraph.
 
 Figures of releases 1.0 and 1.1 are from commit 6dcfb03 and the runs
 named with them. Figures of release 2.0 are from run L3: L2's base layout
