@@ -168,7 +168,9 @@ from 3 to 0. ``clk_d4_out`` is ``clk_d4`` forwarded. In steady state each
 high and each low time of ``clk_d4_out`` is exactly two ``clk_bs`` periods.
 A hold (section 4.3) after a single strobe stretches one high or low time by
 one to three ``clk_bs`` periods, and further strobes during a hold stretch it
-further. No high or low time is ever shorter than two periods.
+further. No high or low time is ever shorter than two periods, except from
+power-up to the release of the first rst_n, where a power-up state can cut a
+phase to one ``clk_bs`` period.
 
 4.2 Frame
 ---------
@@ -285,12 +287,14 @@ effect while a capture is armed or running. CAP_READ ends with
 ``pslverr`` = 1 and reads 0 while a capture is armed or running.
 
 A TABLE_WRITE whose request reaches the table before the clk_bs side enters
-reset writes its row all the same. That is the case when rst_n falls after
-the setup phase of the write, and either row content is correct when it
-falls within three ``clk_bs`` cycles of the setup phase. The reply then
-follows STATUS.CORE_RESET at the completing edge, so ``pslverr`` = 0 always
-comes with the row written, and ``pslverr`` = 1 comes with the row written
-when rst_n fell from 2.1 to 4.2 pclk cycles before the completing edge
+reset writes its row all the same. That is the case when rst_n falls more
+than three ``clk_bs`` cycles after the setup phase and no strobe holds the
+port off in between (section 5.3). When it falls within three ``clk_bs``
+cycles of the setup phase, or while strobes hold the write off, either row
+content is correct. The reply then follows STATUS.CORE_RESET at the
+completing edge, so ``pslverr`` = 0 always comes with the row written, and
+``pslverr`` = 1 can come with the row written when rst_n fell from 2.1 to
+4.2 pclk cycles before the completing edge
 (``make resets`` measures this window). When rst_n falls before the setup
 phase, the row is not written and the reply is ``pslverr`` = 1.
 
@@ -467,8 +471,8 @@ rst_n, in order:
    inputs are ignored up to edge R+1 (step 4), so every such sample is
    taken as 0. Samples from edge R+2 on are taken as they come, and an
    illegal code among them sets its flag.
-#. The counters and the divided clocks run on for 22 ``clk_bs`` edges after
-   the clk_bs side enters reset, with the clk_d2 and clk_d4 domains in
+#. Unless step 3 says otherwise, the counters and the divided clocks run on
+   for 22 ``clk_bs`` edges after the clk_bs side enters reset, with the clk_d2 and clk_d4 domains in
    reset. ``beam_valid`` is driven 0 and is sampled 0 by at least one
    ``clk_d4_out`` rising edge. The counters then stop at the next wrap of
    the phase counter and are cleared at the 28th edge, and ``clk_d4_out``
@@ -480,7 +484,12 @@ rst_n, in order:
    and they stop again at a wrap. From any power-up state the sequence ends
    within 57 ``clk_bs`` edges of the clk_bs side entering reset, inside the
    minimum pulse, and ``beam_valid`` is 0 at every ``clk_d4_out`` rising
-   edge from R until it first rises.
+   edge from R until it first rises. The counters do not run in a reset
+   that the clk_bs side enters before F of the previous release, nor after
+   a power-up whose state leaves them stopped with ``beam_valid`` at 0.
+   ``clk_d4_out`` then has no edge in that reset and ``beam_valid`` stays 0,
+   and after such a power-up the clk_d2 and clk_d4 domains enter reset at
+   the first clk_d4 rising edge after R.
 #. Let R be the first ``clk_bs`` edge that samples rst_n high. The clk_bs
    side leaves reset after edge R+1. The phase counter reads 0 after edges
    up to R+8 and advances from edge R+9. The frame origin is F = R+8, and
@@ -499,7 +508,8 @@ From two to three pclk cycles after rst_n falls until the clk_bs side leaves
 reset, STATUS.CORE_RESET reads 1. While it does, every crossing access ends
 with ``pslverr`` = 1, PENDING reads 0 and its clk_bs shadow is 0, the strobe
 count and capture state are cleared, and the table contents and the active
-weights are kept. The code-error flags are cleared up to edge R+1. The
+weights are kept. In the first rst_n after power-up, STATUS bits 1 to 3 are
+not specified while STATUS.CORE_RESET reads 1. The code-error flags are cleared up to edge R+1. The
 active weights are unknown after power-up until the first strobe.
 STATUS.CORE_RESET falls within four pclk cycles after the clk_bs side leaves
 reset, and an access in the next pclk cycle is served normally. The first

@@ -465,8 +465,8 @@ also when the reset sequence runs again (section 8.1).
 
 A strobe sets the phase by holding both counters for 0 to 3 cycles, as given
 in the interface document, section 4.3. A hold only stretches a high or a low
-phase, so neither divided clock ever has a short phase or period, and every
-chip of a terminal follows one common strobe to the same phase.
+phase (interface document, section 4.1), and every chip of a terminal follows
+one common strobe to the same phase.
 
 6.3 Latency budget
 ------------------
@@ -659,20 +659,20 @@ in the interface document, section 6.1. It is built as follows.
 #. The balanced synchronizer puts the clk_bs side in reset. The input
    registers are cleared, so every sample up to edge R+1 (step 4) enters as
    0, and strobes are ignored.
-#. The counters keep running. The clk_d2 and clk_d4 resets are set from clk_bs
-   registers under the rule of section 2, so both domains see clock edges
-   while in reset and ``beam_valid`` is cleared while ``clk_d4_out`` still
+#. The counters keep running, except in the resets named in the interface
+   document, section 6.1, step 3. The clk_d2 and clk_d4 resets are set from
+   clk_bs registers under the rule of section 2, so both domains see clock
+   edges while in reset and ``beam_valid`` is cleared while ``clk_d4_out`` still
    runs.
 #. The sequencer then stops the counters at a wrap and clears the phase
    counter with the common enable low (interface document, section 6.1,
    step 2). The divider's own reset brings the divider to its reset value
    (section 6.2), so both counters read 0 and are held, and ``clk_d4_out``
-   stops low. None of this depends on the power-up content of a register,
-   though a power-up state can cut a divided clock phase short in the first
-   reset, while the clk_d2 and clk_d4 domains are in reset.
-   The sequencer then reads ``beam_valid`` back into clk_bs, and if it is
-   not seen at 0, runs the sequence again from the cleared counters (step 3
-   of the same section). That read is one more timed path from clk_d4 into
+   stops low. A divided clock's phases before the first release of rst_n
+   follow the interface document, section 4.1. The sequencer then reads
+   ``beam_valid`` back into clk_bs, and if it is not seen at 0, runs the
+   sequence again from the cleared counters, as step 3 of the same section
+   gives. That read is one more timed path from clk_d4 into
    the balanced clk_bs leaves.
 #. The common enable stays low while both synchronizers release. Let R be
    the first edge that samples rst_n high. Both synchronizers have released

@@ -250,8 +250,8 @@ defects (interface description, sections 5.2 and 6.1 to 6.3):
 - presetn leaves the request toggles as they are, and a new crossing access
   waits until the previous request is acknowledged, so a clk_d4 receiver
   held by strobes through presetn cannot acknowledge a new request at once.
-- From any power-up state the reset sequence clocks the output register in
-  reset, so `beam_valid` is 0 at every `clk_d4_out` rising edge from R on.
+- From any power-up state `beam_valid` is 0 at every `clk_d4_out` rising
+  edge from R on.
 
 `make resets` holds one case for each defect, and the four-state reset
 check judges every control output from R. The table gives the results on
