@@ -366,11 +366,14 @@ set_dont_use $hold_cells
 # routed parasitics. In run L6 prdata[7] arrived 774.1 ps after pclk at SS
 # through the core reset synchronizer's output (fanout 19, 212 ps slew)
 # and an OR3, against 398.1 ps on its shortest path, and needed 315.3 ps of
-# chip hold margin against the 220 ps stated. The target stays set for the
-# rest of the round; sign-off and the views read the functional budget.
+# chip hold margin against the 220 ps stated. In run L7 a target of 0.55 ns
+# left pslverr at 729.6 ps against 377.5 ps on its shortest path, a need
+# of 294.6 ps, behind a BUFx2 with fanout 35 and an INVx1 on the
+# synchronizer's output. The target stays set for the rest of the round;
+# sign-off and the views read the functional budget.
 if {[string match *_func.sdc $::env(UARU_ECO_MODE_SDC)]} {
-  set_output_delay {*}[at_mean_arrival pclk] -max 9150 [get_ports {prdata[*] pready pslverr}]
-  puts "ECO APB outputs: setup target 0.55 ns after the pclk edge, less the clock uncertainty"
+  set_output_delay {*}[at_mean_arrival pclk] -max 9300 [get_ports {prdata[*] pready pslverr}]
+  puts "ECO APB outputs: setup target 0.40 ns after the pclk edge, less the clock uncertainty"
 }
 repair_timing_helper -setup
 
@@ -413,14 +416,28 @@ foreach inst [$block getInsts] {
     lassign [dict get $before $name] location master
     if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} {
       # A cell that stayed but whose pins changed nets (a pin swap, a
-      # buffer put between it and its driver) has its old and new nets
-      # routed again, or its old wire would reach the wrong pin
+      # buffer put between it and its driver) has the old and new nets of
+      # those pins routed again, or its old wire would reach the wrong pin.
+      # Its other nets keep their wires. In run L7 a hold buffer on a clock
+      # gate's enable, and a delay cell taken off ahead of a leaf, had the
+      # gate's 80 um output net and the leaf's net routed again as well,
+      # which put 15 ps on u_wt3's read tree at SS.
       set old_pairs [dict get $before_nets $name]
       set new_pairs [::eco_pin_nets $inst]
       if {$old_pairs ne $new_pairs} {
         incr reconnected
-        foreach {pin net_name} [concat $old_pairs $new_pairs] {
-          dict set changed $net_name 1
+        set old_map [dict create {*}$old_pairs]
+        set new_map [dict create {*}$new_pairs]
+        foreach pin [lsort -unique [concat [dict keys $old_map] [dict keys $new_map]]] {
+          set old_net [expr {[dict exists $old_map $pin] ? [dict get $old_map $pin] : ""}]
+          set new_net [expr {[dict exists $new_map $pin] ? [dict get $new_map $pin] : ""}]
+          if {$old_net ne $new_net} {
+            foreach net_name [list $old_net $new_net] {
+              if {$net_name ne ""} {
+                dict set changed $net_name 1
+              }
+            }
+          }
         }
       }
       continue
