@@ -371,6 +371,43 @@ the ``clk_d4_out`` branch and port buffer as in L6, and met the 0.55 ns
 APB target with 32 threshold-voltage swaps (23 endpoints, -67.4 ps before).
 It finished with setup +24.6 ps and hold -99.5 ps on global-route
 estimates of the changed nets, a figure the earlier rounds also showed
-before extraction (L5: -72.3 ps). The session's time ran out there: the
-shift round, views, sign-off and the own checks of L7 were not run, and
-the run was stopped.
+before extraction (L5: -72.3 ps). ``make layout`` was then run once more
+from the base layout with the same files, and both rounds finished in 36
+minutes on twelve threads. The shift round added 44 cells, routed 167
+nets again and ended with no routing violation.
+
+The views, ``signoff run signoff/uaru_dbf.toml`` without ``--record``
+and the own checks ran on L7's finished layout. Sign-off printed SIGNOFF
+FAIL with 28 passed, failed ``rebuilt`` and ``record``, which compare
+with the committed views and recorded figures, still release 2.0's.
+``clocks``, ``crossings`` and ``slack`` passed (setup +24.0 ps, hold
++4.1 ps, power 34.39 mW, power less the SRAMs 18.548 mW). Two own checks
+failed:
+
+.. code-block:: text
+
+   SS  clk_bs          6024    100.5    327.8    355.2    350  OVER
+   SS  north   Liberty less early clock to output   34   294.6   220.0  pslverr   SHORT
+   TT  north   Liberty less early clock to output   34   203.3   150.0  pslverr   SHORT
+   FF  north   Liberty less early clock to output   34   152.0   120.0  pslverr   SHORT
+
+The late clk_bs sinks are the 232 registers of ``u_wt3.read_row``. The
+functional round had taken 16.9 ps of delay cells off their leaf
+``clkbuf_leaf_7_u_wt3.read_clk`` (354.4 ps at SS on the base layout),
+and the sink still read 354.4 ps after the round (355.2 ps on the
+finished layout). A cell whose pins
+changed nets had all its nets routed again, not only the changed ones:
+the leaf buffer's 30-sink output net took 7.7 ps from buffer to sink
+against 3.0 ps before, and a hold buffer on the read gate's enable had
+its 80 um output net routed again, from 17.5 to 22.4 fF of wire and
+10.7 ps later at the tree's first buffer. The APB outputs met the 0.55 ns
+target, but ``pslverr`` arrived at 729.6 ps at SS through the core reset
+synchronizer, whose output drives a BUFx2 with 35 loads (133 ps slew)
+and an INVx1 (125 ps), against 377.5 ps from ``u_apb.quick_error``.
+Clock table at FF, ``make scan-shift``, ``make check-final``, ``make
+reset4-netlist``, both shift-pair checks, ``make vt-share-final`` (SLVT
+12.86%) and ``make abstract-check`` passed.
+
+Two changes followed, both in the ECO. A reconnected cell has only the
+nets of its changed pins routed again, and the functional round's APB
+target is 0.40 ns.

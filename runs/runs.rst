@@ -54,8 +54,9 @@ sign-off's, and its cells are counted as in the power breakdown (all
 cells less the physical ones). L4 is ``make layout`` from synthesis on
 release 2.1's RTL (commit f1126b0) with the flow of 3dbddb7 and the ECO
 of a48f1c3, on twelve threads, and L5 runs both timing ECO rounds again
-on L4's base layout with the ECO of d3d0b60 (``runs/release_2_1.rst``);
-their slack and hold are sign-off's.
+on L4's base layout with the ECO of d3d0b60 (``runs/release_2_1.rst``).
+L6 (files of 5b313b9) and L7 (files of 2ead20c) are ``make layout`` from
+synthesis on the same RTL. Their slack and hold are sign-off's.
 
 ===== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========
 Run   RTL      N1    Stage      clk_bs WNS   clk_bs TNS   Worst      Hold   Overfl DRC    Cells  Util.
@@ -97,4 +98,6 @@ L2    f693d0f  7     GDS, ECO   +18.8        0            --         +4.8   0   
 L3    ef74dad  7     ECO        +18.8        0            --         +5.0   0      0      60,314 --
 L4    f1126b0  7     GDS, ECO   +4.0         0            --         -3.1   0      0      --     --
 L5    f1126b0  7     ECO        +6.5         0            --         +4.7   0      0      --     --
+L6    f1126b0  7     GDS, ECO   +0.3         0            --         +1.3   0      0      --     --
+L7    f1126b0  7     GDS, ECO   +24.0        0            --         +4.1   0      0      --     --
 ===== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========
