@@ -123,16 +123,22 @@ LAYOUT_VARIANT = eco
 LAYOUT_RESULTS = $(FLOW_WORK)/results/asap7/uaru_dbf/$(LAYOUT_VARIANT)
 FINAL = $(LAYOUT_RESULTS)/6_final
 
-# The finished layout: the flow to GDS, then a timing ECO in each mode
-# (flow/scripts/eco.tcl), functional first
+# The finished layout: the flow to GDS, then the timing ECO
+# (flow/scripts/eco.tcl), two functional rounds and a shift round. The
+# second functional round reads the first round's extracted wires: in run
+# L8 the first round's routing put 10 ps on u_wt3's read tree at SS, and
+# clk_bs came out 2.4 ps over its cap.
 $(FLOW_RESULTS)/6_final.odb:
 	$(MAKE) finish FLOW_CORES=$(LAYOUT_CORES)
 
 $(FLOW_WORK)/results/asap7/uaru_dbf/eco_func/6_final.odb: $(FLOW_RESULTS)/6_final.odb
 	$(MAKE) eco ECO_FROM=base ECO_VARIANT=eco_func ECO_MODE=func
 
-$(LAYOUT_RESULTS)/6_final.odb: $(FLOW_WORK)/results/asap7/uaru_dbf/eco_func/6_final.odb
-	$(MAKE) eco ECO_FROM=eco_func ECO_VARIANT=$(LAYOUT_VARIANT) ECO_MODE=shift
+$(FLOW_WORK)/results/asap7/uaru_dbf/eco_func2/6_final.odb: $(FLOW_WORK)/results/asap7/uaru_dbf/eco_func/6_final.odb
+	$(MAKE) eco ECO_FROM=eco_func ECO_VARIANT=eco_func2 ECO_MODE=func
+
+$(LAYOUT_RESULTS)/6_final.odb: $(FLOW_WORK)/results/asap7/uaru_dbf/eco_func2/6_final.odb
+	$(MAKE) eco ECO_FROM=eco_func2 ECO_VARIANT=$(LAYOUT_VARIANT) ECO_MODE=shift
 
 layout: $(LAYOUT_RESULTS)/6_final.odb
 

@@ -369,11 +369,13 @@ set_dont_use $hold_cells
 # chip hold margin against the 220 ps stated. In run L7 a target of 0.55 ns
 # left pslverr at 729.6 ps against 377.5 ps on its shortest path, a need
 # of 294.6 ps, behind a BUFx2 with fanout 35 and an INVx1 on the
-# synchronizer's output. The target stays set for the rest of the round;
+# synchronizer's output. In run L8 a target of 0.40 ns left prdata[27]
+# needing 227.0 ps, since repair also sped up the port buffers that the
+# shortest paths share. The target stays set for the rest of the round;
 # sign-off and the views read the functional budget.
 if {[string match *_func.sdc $::env(UARU_ECO_MODE_SDC)]} {
-  set_output_delay {*}[at_mean_arrival pclk] -max 9300 [get_ports {prdata[*] pready pslverr}]
-  puts "ECO APB outputs: setup target 0.40 ns after the pclk edge, less the clock uncertainty"
+  set_output_delay {*}[at_mean_arrival pclk] -max 9350 [get_ports {prdata[*] pready pslverr}]
+  puts "ECO APB outputs: setup target 0.35 ns after the pclk edge, less the clock uncertainty"
 }
 repair_timing_helper -setup
 
