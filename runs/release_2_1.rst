@@ -411,3 +411,38 @@ reset4-netlist``, both shift-pair checks, ``make vt-share-final`` (SLVT
 Two changes followed, both in the ECO. A reconnected cell has only the
 nets of its changed pins routed again, and the functional round's APB
 target is 0.40 ns.
+
+10 Run L8: the timing ECO again on L7's base layout
+===================================================
+
+L8 runs both timing ECO rounds again on L7's base layout with the ECO of
+commit 88b0108. The functional round took the same 104 delay cells off 91
+clk_bs leaves and added the same 382 cells, but routed 985 nets again
+(L7: 2,405), and the shift round 68 (L7: 167). It ended with no routing
+violation. The APB target of 0.40 ns was met within 6.2 ps on placement
+estimates, 71 cells resized, and ``pslverr`` arrived at 596.4 ps at SS
+against 729.6 ps on L7.
+
+The own checks were run before sign-off, and two still failed:
+
+.. code-block:: text
+
+   SS  clk_bs          6024     99.8    327.0    352.4    350  OVER
+   SS  north   Liberty less early clock to output   34   227.0   220.0  prdata[27]   SHORT
+
+The leaf net of ``u_wt3``'s read tree now kept its wire (3.0 ps from
+buffer to sink, as on the base layout). The read gate's 80 um output net
+also kept its 67 wire segments, but its wire capacitance still rose from
+17.5 to 22.4 fF: the round's new wires run beside it. The tree's leaves
+came out about 10 ps later than the round had measured. The APB outputs'
+longest paths came down by 130 ps at ``pslverr``, but repair also
+replaced the port buffers, which the shortest paths share (an HB3xp67 of
+152 ps became a BUFx3 of 43 ps on ``prdata[30]``), so the need fell less.
+The clock table at FF, ``make scan-shift``, ``make check-final``, ``make
+reset4-netlist``, both shift-pair checks and ``make vt-share-final``
+(SLVT 12.91%) passed. The chip hold margins at TT and FF, sign-off and the
+abstract check were not run on L8.
+
+``make layout`` now runs a second functional round on the first round's
+extracted parasitics, before the shift round, and the functional rounds'
+APB target is 0.35 ns.
