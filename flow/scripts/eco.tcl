@@ -372,8 +372,12 @@ set_dont_use $hold_cells
 # synchronizer's output. In run L8 a target of 0.40 ns left prdata[27]
 # needing 227.0 ps, since repair also sped up the port buffers that the
 # shortest paths share. The target stays set for the rest of the round;
-# sign-off and the views read the functional budget.
-if {[string match *_func.sdc $::env(UARU_ECO_MODE_SDC)]} {
+# sign-off and the views read the functional budget. Only the first
+# functional round sets it (UARU_ECO_APB_TARGET = 1): in run L9 the second
+# round's setup repair on the APB outputs stopped with RSZ-0074, unable to
+# build the global route of the state register's net that the first round
+# had resized.
+if {[string match *_func.sdc $::env(UARU_ECO_MODE_SDC)] && $::env(UARU_ECO_APB_TARGET)} {
   set_output_delay {*}[at_mean_arrival pclk] -max 9350 [get_ports {prdata[*] pready pslverr}]
   puts "ECO APB outputs: setup target 0.35 ns after the pclk edge, less the clock uncertainty"
 }
