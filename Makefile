@@ -135,7 +135,7 @@ $(FLOW_WORK)/results/asap7/uaru_dbf/eco_func/6_final.odb: $(FLOW_RESULTS)/6_fina
 	$(MAKE) eco ECO_FROM=base ECO_VARIANT=eco_func ECO_MODE=func
 
 $(FLOW_WORK)/results/asap7/uaru_dbf/eco_func2/6_final.odb: $(FLOW_WORK)/results/asap7/uaru_dbf/eco_func/6_final.odb
-	$(MAKE) eco ECO_FROM=eco_func ECO_VARIANT=eco_func2 ECO_MODE=func ECO_APB_TARGET=0
+	$(MAKE) eco ECO_FROM=eco_func ECO_VARIANT=eco_func2 ECO_MODE=func ECO_APB_TARGET=0 ECO_APB_PAD=1
 
 $(LAYOUT_RESULTS)/6_final.odb: $(FLOW_WORK)/results/asap7/uaru_dbf/eco_func2/6_final.odb
 	$(MAKE) eco ECO_FROM=eco_func2 ECO_VARIANT=$(LAYOUT_VARIANT) ECO_MODE=shift
@@ -353,8 +353,10 @@ ECO_MODE    ?= func
 # Latest clk_bs sink (ps at SS) that the functional round allows before it
 # takes delay cells off a leaf: the specification's cap of 350 ps less 9 ps
 ECO_BS_TARGET ?= 341
-# 1 where the functional round sets the APB outputs' setup target
+# 1 where the functional round sets the APB outputs' setup target, and
+# where it delays their shortest paths
 ECO_APB_TARGET ?= 1
+ECO_APB_PAD    ?= 0
 ECO_SCRIPT  ?= $(CURDIR)/flow/scripts/eco.tcl
 ECO_SDC      = $(if $(filter func,$(ECO_MODE)),flow,$(ECO_MODE))
 ECO_SOURCE   = $(FLOW_WORK)/results/asap7/uaru_dbf/$(ECO_FROM)
@@ -372,7 +374,7 @@ eco:
 	$(ORFS_BUILT) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(ROUTE_CORES) \
 	  UARU_ECO_SPEF=$(ECO_SOURCE)/6_final.spef UARU_ECO_MODE_SDC=$(CURDIR)/flow/constraints/uaru_dbf_$(ECO_MODE).sdc \
 	  UARU_ECO_ACCESS_PINS=$(CURDIR)/flow/eco_access_pins.txt UARU_ECO_BS_TARGET=$(ECO_BS_TARGET) \
-	  UARU_ECO_APB_TARGET=$(ECO_APB_TARGET) \
+	  UARU_ECO_APB_TARGET=$(ECO_APB_TARGET) UARU_ECO_APB_PAD=$(ECO_APB_PAD) \
 	  RUN_SCRIPT=$(ECO_SCRIPT) \
 	  RUN_LOG_NAME_STEM=6_0_eco run
 	$(ORFS_BUILT) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds

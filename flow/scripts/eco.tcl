@@ -357,6 +357,69 @@ if {$port_buffer ne "NULL" && [string match HB* [[[$port_buffer getInst] getMast
   puts "ECO clk_d4_out port buffer: no hold buffer at the port, left as it is"
 }
 
+# ============================================================================
+# Shortest paths of the APB outputs
+# ============================================================================
+
+# The chip times hold at the APB outputs with the margins of the
+# integration notes, section Chip-level hold, which cover the spread
+# between the longest clock-to-output path of each port and its shortest.
+# After the first round's target of 0.35 ns (run L9) prdata[13] still
+# needed 159.2 ps at TT and 135.5 ps at FF against 150 and 120 ps: its
+# shortest path runs from u_apb.quick_data[13] through the read
+# multiplexer's last gate, and the launching register sits on a pclk leaf
+# 25 ps earlier than the state register. The round with UARU_ECO_APB_PAD
+# set puts a hold cell (HB4xp67, about 37 ps at FF and 50 ps at TT) between
+# the register that starts each port's shortest path at the fast corner
+# and the pin that path enters next, so that no other path is delayed.
+if {[string match *_func.sdc $::env(UARU_ECO_MODE_SDC)] && $::env(UARU_ECO_APB_PAD)} {
+  set pad_master [[ord::get_db] findMaster HB4xp67_ASAP7_75t_R]
+  if {$pad_master eq "NULL"} {
+    utl::error FLW 972 "eco.tcl: no HB4xp67_ASAP7_75t_R for the APB output paths"
+  }
+  set padded {}
+  foreach port [get_ports {prdata[*] pready pslverr}] {
+    set port_name [get_full_name $port]
+    set path [lindex [find_timing_paths -path_delay min -to $port -corner fast] 0]
+    if {$path eq ""} {
+      utl::error FLW 973 "eco.tcl: no shortest path to $port_name"
+    }
+    set points [get_property $path points]
+    set early [get_property [lindex $points end] arrival]
+    set load ""
+    for {set index 0} {$index < [llength $points] - 1} {incr index} {
+      set pin [get_property [lindex $points $index] pin]
+      if {[get_property $pin direction] eq "output"} {
+        set load [get_property [lindex $points [expr {$index + 1}]] pin]
+        break
+      }
+    }
+    if {$load eq ""} {
+      utl::error FLW 974 "eco.tcl: no register output on the shortest path to $port_name"
+    }
+    set load_name [get_full_name $load]
+    if {[dict exists $padded $load_name]} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $load]
+    set feed [$iterm getNet]
+    set pad_name "apb_pad_[expr {[dict size $padded] + 1}]"
+    set pad_net [odb::dbNet_create $block ${pad_name}_net]
+    set pad [odb::dbInst_create $block $pad_master $pad_name]
+    $iterm disconnect
+    $iterm connect $pad_net
+    [$pad findITerm A] connect $feed
+    [$pad findITerm Y] connect $pad_net
+    lassign [[$iterm getInst] getLocation] x y
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    dict set padded $load_name $port_name
+    puts [format "ECO APB output %s: shortest path %.1f ps at the fast corner, %s put before %s" \
+            $port_name $early $pad_name $load_name]
+  }
+  global_connect
+}
+
 # Hold repair with the hold buffers, then setup repair without them
 unset_dont_use $hold_cells
 repair_timing_helper -hold
