@@ -446,3 +446,76 @@ abstract check were not run on L8.
 ``make layout`` now runs a second functional round on the first round's
 extracted parasitics, before the shift round, and the functional rounds'
 APB target is 0.35 ns.
+
+11 Runs L9 to L11: a second functional round, and the APB outputs' shortest paths
+=================================================================================
+
+L9 ran ``make layout`` with the files of 285b063 on L7's base layout. Its
+first functional round met the 0.35 ns APB target on placement estimates
+(157 cells resized). The second functional round, on the first round's
+extracted parasitics, stopped in setup repair of the APB outputs:
+
+.. code-block:: text
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin
+   'u_apb.state\[3\]$_DFF_P_/QN' and net '_10362_' ... found route to 2 pins
+
+The second round now leaves the APB target out (commit 11ca55c). L10 ran
+that round on L9's first round and was stopped after its routing, because
+the views written from L9's first round (one corner a session) showed
+that the target alone did not close the chip hold margins:
+
+.. code-block:: text
+
+   SS  north   Liberty less early clock to output   34   208.1   220.0  prdata[13]   PASS
+   TT  north   Liberty less early clock to output   34   159.2   150.0  prdata[13]   SHORT
+   FF  north   Liberty less early clock to output   34   135.5   120.0  prdata[13]   SHORT
+
+On the TT paths of ``prdata[13]``, 25 ps of the spread is the pclk skew
+between the leaf of ``u_apb.quick_data[13]`` and that of
+``u_apb.state[3]``, and the rest is the state register's fanout of 35,
+an OR3 and a wire of two buffers to the multiplexer's last gate beside
+the port. The second round now puts an HB4xp67 between the register that
+starts each APB output's shortest path at FF and the next pin of that
+path (commit 02effaf), so that only that path is delayed: 34 cells, each
+before the last gate's input from ``quick_data``, ``quick_error`` or
+``zero_wait_q``.
+
+L11 is ``make layout`` with the files of 02effaf: L7's base layout, the
+first functional round of L9 (whose script at 02effaf differs only in
+switches that that round leaves as they were), then the second functional
+and the shift round. The second round took 10 delay cells off 13 clk_bs
+leaves, ``u_wt3``'s read tree among them (324.7 ps at SS after it), added
+42 cells and routed 97 nets again. The shift round added 30 cells and
+routed 62 nets again. Both ended with no routing violation, and the layout
+took 44 minutes on twelve threads from the first round's database.
+
+``make views``, ``make views-commit``, then ``signoff run
+signoff/uaru_dbf.toml --record`` printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS uaru_dbf: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with setup +26.6 ps, hold +5.0 ps, power 34.391 mW and power less the
+SRAMs 18.548 mW. The own checks passed:
+
+============================== ============== ====================== ========================
+Figure                         Bound          L11                    L7
+============================== ============== ====================== ========================
+clk_bs insertion, SS           350 ps         348.9 ps               355.2 ps
+clk_d2, clk_d4, clk_d4_out, SS 420 ps         378.7, 409.9, 327.3 ps 378.7, 410.3, 327.2 ps
+Skews and crossings, SS / FF   80 ps          67.1 / 46.2 ps         67.0 / 42.4 ps
+APB chip hold need, SS/TT/FF   220/150/120 ps 141.1 / 91.4 / 87.5 ps 294.6 / 203.3 / 152.0 ps
+Beam chip hold need, SS/TT/FF  50/35/25 ps    49.0 / 32.6 / 23.0 ps  --
+SLVT share                     32%            12.94%                 12.86%
+============================== ============== ====================== ========================
+
+The clock table at FF, ``make scan-shift``, ``make check-final``, ``make
+reset4-netlist``, both shift-pair checks, ``make abstract-check``, ``make
+latency-compare`` (10,561 pins within 0.001 ps), ``make resets`` (4 of 4)
+and ``make hold-margin`` passed. The latest clk_bs sink is the clock pin
+of weight table 3's SRAM, behind its clock gate: the tree buffer that
+feeds the gates of weight tables 2 and 3 drives 80 um of wire north to
+them (136 ps slew at the gate at SS), and no delay cell lies ahead of it.
+That leaves clk_bs 1.1 ps under its cap, against 9.2 ps on release 2.0.

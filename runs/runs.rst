@@ -56,7 +56,13 @@ release 2.1's RTL (commit f1126b0) with the flow of 3dbddb7 and the ECO
 of a48f1c3, on twelve threads, and L5 runs both timing ECO rounds again
 on L4's base layout with the ECO of d3d0b60 (``runs/release_2_1.rst``).
 L6 (files of 5b313b9) and L7 (files of 2ead20c) are ``make layout`` from
-synthesis on the same RTL. Their slack and hold are sign-off's.
+synthesis on the same RTL. L8 to L11 run the timing ECO again on L7's
+base layout: L8 with the files of 88b0108 (own checks only), L9 with
+those of 285b063 (stopped by RSZ-0074 in its second functional round),
+L10 with 11ca55c (stopped after that round's routing), and L11 on L9's
+first round with the files of 02effaf, which release 2.1 signed off
+(``runs/release_2_1.rst``, sections 10 and 11). Their slack and hold are
+sign-off's.
 
 ===== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========
 Run   RTL      N1    Stage      clk_bs WNS   clk_bs TNS   Worst      Hold   Overfl DRC    Cells  Util.
@@ -100,4 +106,8 @@ L4    f1126b0  7     GDS, ECO   +4.0         0            --         -3.1   0   
 L5    f1126b0  7     ECO        +6.5         0            --         +4.7   0      0      --     --
 L6    f1126b0  7     GDS, ECO   +0.3         0            --         +1.3   0      0      --     --
 L7    f1126b0  7     GDS, ECO   +24.0        0            --         +4.1   0      0      --     --
+L8    f1126b0  7     ECO        --           --           --         --     0      0      --     --
+L9    f1126b0  7     ECO, stop  --           --           --         --     --     --     --     --
+L10   f1126b0  7     ECO, stop  --           --           --         --     0      --     --     --
+L11   f1126b0  7     ECO        +26.6        0            --         +5.0   0      0      --     --
 ===== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========
