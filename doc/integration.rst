@@ -121,9 +121,9 @@ tree against ``clk_d4_out`` as the model gives it.
 
 The table below gives the ``clk_d4_out`` figures of the current layout,
 run L11. The Liberty arc is the rising arc of the committed model at the
-port load of 10 fF. The clock table's figures are those of the release
-2.1 run record, section 11. The margin is the cap less the clock table's
-figure.
+port load of 10 fF. The clock table's figures are those of ``make
+clock-table-ss`` and ``make clock-table-ff`` on run L11. The margin is the
+cap less the clock table's figure.
 
 ====== ================ ================ ========== ===========
 Corner Liberty arc (ps) Clock table (ps) Cap (ps)   Margin (ps)

@@ -10,41 +10,35 @@ hold 256 beam states each, a sync strobe switches beams in 4 clk_bs cycles,
 two 256x64 buffers capture outputs for array calibration, and an APB3 register
 file runs on its own clock.
 
-![Routed uaru_dbf, run L5](runs/route.png)
+![Routed uaru_dbf, run L11](runs/route.png)
 
-The picture shows the finished layout of run L5 (release 2.1, not signed
-off: L4's base layout, RTL of commit f1126b0 and flow of 3dbddb7, then
-both timing ECO rounds of commit d3d0b60), supplies hidden: the four
-weight tables along the north edge, the two capture buffers in the south,
-element inputs on the west edge, beam outputs on the east edge, APB on the
-north.
+The picture shows the finished layout of run L11 (release 2.1, signed
+off: L7's base layout, then three timing ECO rounds, see section
+"Release 2.1"), supplies hidden: the four weight tables along the north
+edge, the two capture buffers in the south, element inputs on the west
+edge, beam outputs on the east edge, APB on the north.
 
 ## Status
 
 Release 2.1 mends four defects at the resets and the clk_d4 crossing
-(section "Release 2.1" below, `runs/release_2_1.rst`). Its RTL, its tests
-and the documents are in place: every new test fails on the RTL of
-f4012fc and passes on the mended RTL, and the locked bench, coverage and
-mutants pass on it. Release 2.1 is not signed off. Its last finished
-layout with sign-off is run L5 (L4's base layout with the timing ECO of
-d3d0b60), on which `signoff run signoff/uaru_dbf.toml` printed SIGNOFF
-FAIL (27 passed; failed: crossings, rebuilt, record), and the clock table
-at SS put `clk_d4_out` at 432.4 ps, 12.4 ps over its cap (section
-"Release 2.1"). Run L6 (files of 5b313b9) mended the scan stitching and
-`clk_d4_out` but came out with a later clk_bs tree and still missed the
-chip hold margin of the APB outputs; it was not signed off. Run L7, which
-`make layout` builds at the head, keeps L5's placement and tree with the
-mended stitching; it was stopped after its functional ECO round, so
-its shift round, views, sign-off and own checks were not run
-(`runs/release_2_1.rst`, sections 8 and 9). L6's sign-off printed
-SIGNOFF FAIL with 28 passed, failed only `clocks` (clk_bs port skew
-42.9 ps at SS against 41.7), with `crossings` passing. The hand-off views in `views/` and the recorded figures in
-`runs/signoff.csv` stay release 2.0's (run L3), the last release signed
-off, whose RTL still has the four defects; the integration notes give
-its figures. Release 2.1's figures below are from runs L4 and L5 with the
-files of commit d3d0b60, and L6's from its own run record section. CI
-passed in 496 s on a fresh clone of 84b7071, whose files equal the
-head's but for this paragraph.
+(section "Release 2.1" below, `runs/release_2_1.rst`) and is signed off
+on run L11: `signoff run signoff/uaru_dbf.toml --record` printed SIGNOFF
+PASS uaru_dbf: 29 passed (not applicable: frozen, antenna, levels,
+faults, record), with setup +26.6 ps and hold +5.0 ps worst over both
+modes and all corners, and both power goals met. Every own check passed
+on L11 (clock tables at SS and FF, shift pairs, scan shift, four-state
+reset of the netlist, reset cases, Vt share, floorplan and scan, abstract
+check, latency comparison, chip-level hold margins), and each failed on
+its bad input (`make bad-inputs`). The hand-off views in
+`views/` and the recorded figures in `runs/signoff.csv` are L11's. L11 is
+L7's base layout (`make layout` from synthesis with the files of 2ead20c,
+whose flow up to the finished route is unchanged at the head), the first
+functional ECO round of run L9 (files of 285b063, which that round runs
+as the head does) and the second functional and shift rounds with the
+files of 02effaf (`runs/release_2_1.rst`, sections 9 to 11). It was not
+rebuilt from a fresh clone. Its clk_bs insertion at SS is 348.9 ps, 1.1 ps
+under the cap, less than release 2.0's margin of 9.2 ps (see "Still open
+for release 2.1").
 
 Figures of releases 1.0 and 1.1 are from commit 6dcfb03 and the runs
 named with them. Figures of release 2.0 are from run L3: L2's base layout
@@ -102,11 +96,14 @@ integration notes, section 3); the shift-pair check on active edges; CI in
 473 s on a fresh clone of cd61ac9 with nothing beside it (598 s on bc97275
 with a release build routing beside it); release 2.0's sign-off on run
 L3 (SIGNOFF PASS, and with `--release`), its power goals, clock caps,
-shift-pair skews and views; CI in 1,174 s on a fresh clone of 7112514.
+shift-pair skews and views; CI in 1,174 s on a fresh clone of 7112514;
+release 2.1's four RTL mends, their tests, and its sign-off on run L11
+(SIGNOFF PASS with `--record`), its power goals, clock caps, chip hold
+margins and views.
 
-Open: release 2.1's sign-off (section "Release 2.1"), the clock nets
-that the timing ECO's router rewires (release 2.0 asks that they keep
-their wires), and the known weaknesses below.
+Open: the clk_bs margin of release 2.1 (section "Release 2.1"), the
+clock nets that the timing ECO's router rewires (release 2.0 asks that
+they keep their wires), and the known weaknesses below.
 
 ## Targets and results
 
@@ -267,53 +264,48 @@ the runs recorded in `runs/release_2_1.rst`, section 3.
 | `make reset4`, from R, three starts | fail: `beam_valid` unknown or 1 at R+10 | pass |
 | Bench, coverage, mutants (`signoff --only lock,design,bench,coverage,mutants`) | pass | pass |
 
-The layout was built again from synthesis (run L4), and both timing ECO
-rounds were then run again on L4's base layout with a fix for the
-`clk_d4_out` branch (run L5, `runs/release_2_1.rst`, sections 4 to 6).
-Two flow fixes came out of L4: the tree balance no longer learns a delay
-cell's delay downwards (its first tree stage overshot every tree by up to
-62 ps), and the timing ECO takes the delay cells ahead of a gated tree's
-clock gate when a late leaf has none of its own. The table gives L5's
-figures against release 2.0's.
+The layout was built again from synthesis (run L4, then L6 and L7 with
+mended scan stitching), and the timing ECO grew to three rounds: two
+functional rounds, the second on the first round's extracted wires, then
+the shift round (runs L5 to L11, `runs/release_2_1.rst`, sections 4 to
+11). The ECO now gives `clk_d4_out` its own branch root and a plain port
+buffer, routes again only the nets of a reconnected cell's changed pins,
+asks the APB outputs' longest paths to arrive 0.35 ns after pclk in the
+first round, and puts a hold cell on each APB output's shortest path in
+the second. The table gives L11's figures against release 2.0's.
 
-| Target | Bound | Release 2.0 (L3) | Release 2.1 (L5) | Source |
+| Target | Bound | Release 2.0 (L3) | Release 2.1 (L11) | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | FAIL: `crossings`, and `rebuilt` and `record` against release 2.0's views and figures | `signoff` |
-| Setup, hold, both modes, all corners | no negative slack | +18.8, +5.0 ps | +6.5, +4.7 ps | `signoff` slack |
-| Power, workload, TT | at most 42.0 mW | 34.391 mW | 34.387 mW | `signoff` power |
-| Power less the SRAMs | at most 23.179 mW | 18.549 mW | 18.544 mW | `signoff` power |
-| Clock table SS, insertion | 350 / 420 ps | 340.8, 360.4, 397.8, 414.5 ps | 346.0, 380.7, 402.1, 432.4 ps (`clk_d4_out` over) | `make clock-table-ss` |
-| Clock table FF | as above | pass | pass | `make clock-table-ff` |
-| Skews and crossings, SS | 80 ps | at most 59.1 ps | at most 67.0 ps | `make clock-table-ss` |
-| Scan shift, four-state reset of the netlist (from R+16), reset and crossing cases, Vt share | pass | pass | pass, pass, pass, SLVT 12.81% | own checks |
-| Shift-mode pairs, SS / FF | 80 ps | 58.2 / 48.2 ps | 73.9 / 61.4 ps | `make shift-pairs-ss/-ff` |
-| Abstract check, SS and FF | pass | pass | pass (views built from L5) | `make abstract-check` |
-| Chip-level hold margins | cover every port | pass | fail at SS and TT: `prdata[23]` needs 295.1 ps at SS against the stated 220 ps | `make hold-margin` |
+| Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | `signoff` |
+| Setup, hold, both modes, all corners | no negative slack | +18.8, +5.0 ps | +26.6, +5.0 ps | `signoff` slack |
+| Power, workload, TT | at most 42.0 mW | 34.391 mW | 34.391 mW | `signoff` power |
+| Power less the SRAMs | at most 23.179 mW | 18.549 mW | 18.548 mW | `signoff` power |
+| Clock table SS, insertion | 350 / 420 ps | 340.8, 360.4, 397.8, 414.5 ps | 348.9, 378.7, 409.9, 327.3 ps | `make clock-table-ss` |
+| Clock table FF, insertion | as above | 229.4, 233.2, 263.1, 251.4 ps | 242.3, 243.9, 256.1, 208.3 ps | `make clock-table-ff` |
+| Skews and crossings, SS / FF | 80 ps | at most 59.1 / 46.1 ps | at most 67.1 / 46.2 ps | `make clock-table-ss/-ff` |
+| clk_bs margin at SS | at least 4.2 ps (release 2.0) | 9.2 ps | 1.1 ps, not kept | `make clock-table-ss` |
+| Shift-mode pairs, SS / FF | 80 ps | 58.2 / 48.2 ps | 64.4 / 61.0 ps | `make shift-pairs-ss/-ff` |
+| Scan shift, four-state reset of the netlist (from R+16), reset cases (4), Vt share | pass | pass | pass, pass, pass, SLVT 12.94% | own checks |
+| Floorplan and scan check | pass | pass | pass, 10,524 scan flops in 16 chains | `make check-final` |
+| Abstract check, latency comparison | pass | pass | pass; 10,561 pins within 0.001 ps | own checks |
+| Chip-level hold need, APB, SS / TT / FF | 220 / 150 / 120 ps | 217.4 / 148.7 / 115.3 ps | 141.1 / 91.4 / 87.5 ps | `make hold-margin` |
+| Chip-level hold need, beam outputs, SS / TT / FF | 50 / 35 / 25 ps | 47.6 / 31.6 / 23.0 ps | 49.0 / 32.6 / 23.0 ps | `make hold-margin` |
+| Own checks on bad inputs | each fails | each fails | each fails, `make bad-inputs` exit 0 | `make bad-inputs` |
 
 Still open for release 2.1:
 
-- Sign-off of a release 2.1 layout. L7 (`make layout` at the head) has
-  finished its functional ECO round only; its shift round, views,
-  `make signoff-record`, the own checks and `make bad-inputs` are to run.
-- The scan stitching of L4 and L5 put a lockup latch after the first
-  stage of `u_apb.u_sync_cap` (bit 2), which `crossings` fails. The
-  stitcher now keeps first stages off the end of every clock-domain run;
-  `crossings` passed on L6 with it, and L7 uses it.
-- `clk_d4_out` was 432.4 ps at SS on L5, 12.4 ps over its cap. The ECO
-  now gives its port a plain clock buffer in place of the hold buffer
-  HB3xp67: 318.1 ps on L6. Not yet measured on L7.
-- The north outputs' hold margin: `prdata` needed 295.1 ps (L5) and
-  315.3 ps (L6) at SS against the 220 ps of the integration notes,
-  section 7, because the core reset synchronizer's output now gates the
-  read data and drives it through a slow, high-fanout path. The flow now
-  targets those paths after the tree and in the ECO (L7); not yet
-  measured on L7.
-- The clk_bs port skew: 42.9 ps at SS against 41.7 ps on L6, whose tree
-  came out later; L7's tree is L5's, which had passed it.
-- `make bad-inputs` did not run on L5 or L6, since its prerequisite
-  `latency-compare-ss` stops where the clock table at SS fails. The six
-  bad inputs of the reset checks were run by hand with that target's
-  commands, and each failed as it must (`runs/release_2_1.rst`, section 3).
+- The clk_bs insertion at SS is 348.9 ps, 1.1 ps under its cap, at the
+  clock pin of weight table 3's SRAM. Release 2.0 kept 9.2 ps and asked
+  for at least release 1.1's 4.2 ps, which L11 does not keep. The tree
+  buffer that feeds the clock gates of weight tables 2 and 3 drives 80 um
+  of wire north to them with no delay cell ahead, so the ECO has nothing
+  to take off. Splitting that buffer was not tried.
+- L11 was not rebuilt from a fresh clone, and its first ECO round ran with
+  the files of 285b063, whose changes since (a switch for each APB step)
+  leave that round as it was; a rebuild at the head was not run.
+- The ECO's second functional round cannot repair the APB outputs against
+  their target: in L9 setup repair stopped with RSZ-0074 on the state
+  register's net, so that round leaves the target out.
 - The `beam_valid` output arc of L5 is slower than release 2.0's (885.0
   against 813.1 ps at SS at its first table point), since its register
   also feeds the reset sequence's read-back register on a clk_bs leaf.
@@ -323,12 +315,17 @@ Still open for release 2.1:
 - The timing ECO's detailed routing can stop with DRT-1231 on scan
   enable pins of nets it did not change; each such pin is added to
   `flow/eco_access_pins.txt` by hand.
+- A reconnected cell's unchanged nets keep their wires, but the ECO's new
+  wires can still run beside a long clock net: in L8 the read gate of
+  weight table 3 took 5 fF more wire capacitance and its tree 10 ps more,
+  which the second functional round now takes off.
 
 ## Known weaknesses
 
 - The clk_bs tree meets its cap with 4.4 ps to spare at SS (run C6),
-  release 2.0's with 9.2 ps (run L3) and L5's with 4.0 ps, less than the
-  15 ps that the specification's budget keeps (section 6.3).
+  release 2.0's with 9.2 ps (run L3) and release 2.1's with 1.1 ps (run
+  L11), less than the 15 ps that the specification's budget keeps
+  (section 6.3).
 - The block's VDD share keeps 0.09% (0.6 mV) to spare, at a top-row end
   west of weight table 0 where two clock buffers stand 2.1 to 2.3 um of
   rail from a strap (`runs/ir_share.rst`).
@@ -401,10 +398,10 @@ Still open for release 2.1:
   `clk_d4_out` is unknown until R+2 and `beam_valid` at R+10. The
   netlist's run (`make reset4-netlist`) therefore judges from R+16, as
   the RTL run did before release 2.1.
-- A power-up state can still cut a divided clock phase to one clk_bs
-  period in the first reset, with the clk_d2 and clk_d4 domains in reset.
-  The clock-phase and crossing assertions of the RTL judge from the first
-  release of rst_n on.
+- A power-up state can cut a divided clock phase to one clk_bs period
+  before the first release of rst_n, as the interface description,
+  section 4.1, allows. The clock-phase and crossing assertions of the RTL
+  judge from the first release of rst_n on.
 - `make resets` judges the crossing access cut by rst_n by the time from
   the fall to the completion, not by reading STATUS at the completing edge,
   and the defect lies in a window about 0.15 pclk cycle wide (2 to 3
@@ -456,7 +453,7 @@ given with release 2.0.
 | `make resets` | directed reset and crossing cases in Icarus (rst_n during crossing accesses, strobe holds before the first valid output, presetn during a strobe train, power-up with the counters stopped) |
 | `make synth`, `make floorplan`, `make place` | the flow, in `build/flow/` |
 | `make cts`, `make route`, `make finish` | clock tree, routing (12 threads), fill, extraction and GDS |
-| `make layout` | the finished layout: the flow to GDS, then a timing ECO in each mode (`flow/scripts/eco.tcl`) |
+| `make layout` | the finished layout: the flow to GDS, then the timing ECO (`flow/scripts/eco.tcl`), two functional rounds and a shift round |
 | `make views` | hand-off views in `build/views/` (`make views-commit` copies the LEF and Liberty to `views/`) |
 | `make signoff` | the finished layout, the views, `signoff run` against the recorded figures, then every own check |
 | `make signoff-record` | as above, renewing `runs/signoff.csv` after a change that moves the figures |
@@ -478,6 +475,8 @@ A full `make signoff` takes about three hours on this machine. In run L2,
 minutes and 27 GB) and each ECO round about 50 minutes. In run L4, on
 twelve threads, the base layout took about 70 minutes from synthesis
 (detailed routing 25 minutes, 27.8 GB) and both ECO rounds 53 minutes.
+In run L11 the second functional round and the shift round took 44
+minutes together.
 
 ## Rebuilding releases 1.0 and 1.1
 
