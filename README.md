@@ -38,7 +38,9 @@ as the head does) and the second functional and shift rounds with the
 files of 02effaf (`runs/release_2_1.rst`, sections 9 to 11). It was not
 rebuilt from a fresh clone. Its clk_bs insertion at SS is 348.9 ps, 1.1 ps
 under the cap, less than release 2.0's margin of 9.2 ps (see "Still open
-for release 2.1").
+for release 2.1"). CI passed in 502 s on a fresh clone of ff0cca9, whose
+files equal the head's but for the README and the integration notes'
+clock table sentence.
 
 Figures of releases 1.0 and 1.1 are from commit 6dcfb03 and the runs
 named with them. Figures of release 2.0 are from run L3: L2's base layout
