@@ -234,11 +234,14 @@ proc ::eco_trim_delay {inst pin_name excess edge} {
 # 74 um from the tree buffer before it.
 set trimmed 0
 set gate_excess {}
+set unbalanced {}
 dict for {name entry} $late_leaves {
   lassign $entry time edge
   set leaf [$block findInst $name]
   set excess [expr {$time - $bs_target}]
-  lassign [::eco_trim_delay $leaf A $excess $edge] cells removed_delay
+  # A clock gate that drives an SRAM's clock pin is its own leaf
+  set leaf_pin [expr {[$leaf findITerm A] ne "NULL" ? "A" : "CLK"}]
+  lassign [::eco_trim_delay $leaf $leaf_pin $excess $edge] cells removed_delay
   incr trimmed [llength $cells]
   if {[llength $cells]} {
     puts [format "ECO clk_bs leaf %s: %.1f ps at SS, %.1f over; removed %s ps" $name $time $excess \
@@ -249,8 +252,8 @@ dict for {name entry} $late_leaves {
     continue
   }
   set gate ""
-  set stage $leaf
-  for {set step 0} {$step < 8} {incr step} {
+  set stage [expr {$leaf_pin eq "A" ? $leaf : "NULL"}]
+  for {set step 0} {$step < 8 && $stage ne "NULL"} {incr step} {
     set input [$stage findITerm A]
     if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
       break
@@ -262,20 +265,68 @@ dict for {name entry} $late_leaves {
     }
   }
   puts [format "ECO clk_bs leaf %s: %.1f ps at SS, %.1f over with no delay cell left; %s" $name $time \
-          $excess [expr {$gate eq "" ? "kept" : "its clock gate $gate takes it"}]]
-  if {$gate ne "" && (![dict exists $gate_excess $gate] || $excess > [lindex [dict get $gate_excess $gate] 0])} {
+          $excess [expr {$gate eq "" ? "its feed is split" : "its clock gate $gate takes it"}]]
+  if {$gate eq ""} {
+    lappend unbalanced [list $leaf $leaf_pin]
+  } elseif {![dict exists $gate_excess $gate] || $excess > [lindex [dict get $gate_excess $gate] 0]} {
     dict set gate_excess $gate [list $excess $edge]
   }
 }
 dict for {name entry} $gate_excess {
   lassign $entry excess edge
-  lassign [::eco_trim_delay [$block findInst $name] CLK $excess $edge] cells removed_delay
+  set gate [$block findInst $name]
+  lassign [::eco_trim_delay $gate CLK $excess $edge] cells removed_delay
   incr trimmed [llength $cells]
   puts [format "ECO clk_bs clock gate %s: %.1f over; %s" $name $excess \
-          [expr {[llength $cells] ? "removed [join $cells {, }] ps" : "no delay cell ahead of it, kept"}]]
+          [expr {[llength $cells] ? "removed [join $cells {, }] ps" : "no delay cell ahead of it, its feed is split"}]]
+  if {$removed_delay < $excess} {
+    lappend unbalanced [list $gate CLK]
+  }
 }
+
+# A late leaf or clock gate with no delay cell left ahead of it hangs at the
+# far end of its tree buffer's wire. In run L11 the tree buffer
+# clkbuf_3_6__f_clk_bs_tree drove seven loads within 31 um of it and three
+# 80 to 125 um away, on M5 and M6: the clock gate of the SRAM of u_wt3,
+# whose SRAM clock pin read 348.9 ps at SS against the 350 ps cap, the gate
+# of u_wt2 and leaf 32, all with 120 to 137 ps of slew at their pins.
+# That tree buffer is split (leaf_split.tcl), so that the far group's wire
+# has a buffer of its own and sheds the near group's load; a buffer is
+# split once. On L11's layout with placement parasitics, the split took
+# the sinks behind the three far loads 9.7 to 10.7 ps earlier, and the
+# near loads 2.2 ps.
+set feed_splits 0
+foreach entry $unbalanced {
+  lassign $entry inst pin_name
+  set input [$inst findITerm $pin_name]
+  if {$input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getFirstOutput] eq "NULL"} {
+    puts "ECO clk_bs [$inst getName]: no driver on its $pin_name, left as it is"
+    continue
+  }
+  set feed_buffer [[[$input getNet] getFirstOutput] getInst]
+  set feed_name [$feed_buffer getName]
+  if {![string match BUF* [[$feed_buffer getMaster] getName]] || [regexp {_delay_[0-9]+_buf$} $feed_name]
+      || [string match *_split* $feed_name]} {
+    puts "ECO clk_bs [$inst getName]: its feed $feed_name is no tree buffer or was split before, left as it is"
+    continue
+  }
+  if {[dict exists $split_leaves $feed_name]} {
+    puts "ECO clk_bs [$inst getName]: its feed $feed_name was split in this round"
+    continue
+  }
+  set copy [::leaf_split $feed_buffer]
+  dict set split_leaves $feed_name 1
+  if {$copy eq ""} {
+    puts "ECO clk_bs [$inst getName]: the sinks of its feed $feed_name make one group, left as it is"
+    continue
+  }
+  dict set split_leaves $copy 1
+  incr feed_splits
+  puts "ECO clk_bs [$inst getName]: its feed $feed_name split, $copy added"
+}
+global_connect
 if {[llength $bs_pins]} {
-  puts "ECO clk_bs leaves over [format %.1f $bs_target] ps: [dict size $late_leaves], $trimmed delay cells removed"
+  puts "ECO clk_bs leaves over [format %.1f $bs_target] ps: [dict size $late_leaves], $trimmed delay cells removed, $feed_splits feeds split"
 } else {
   puts "ECO clk_bs leaves: no clk_bs in this mode, none trimmed"
 }
