@@ -120,17 +120,17 @@ block's clock table reads them with a BUFx2 driver and a 5% late derate
 tree against ``clk_d4_out`` as the model gives it.
 
 The table below gives the ``clk_d4_out`` figures of the current layout,
-run L11. The Liberty arc is the rising arc of the committed model at the
+run L12. The Liberty arc is the rising arc of the committed model at the
 port load of 10 fF. The clock table's figures are those of ``make
-clock-table-ss`` and ``make clock-table-ff`` on run L11. The margin is the
+clock-table-ss`` and ``make clock-table-ff`` on run L12. The margin is the
 cap less the clock table's figure.
 
 ====== ================ ================ ========== ===========
 Corner Liberty arc (ps) Clock table (ps) Cap (ps)   Margin (ps)
 ====== ================ ================ ========== ===========
-SS     296.5            327.3            420        92.7
-TT     227.9            --               420        --
-FF     191.2            208.3            420        211.7
+SS     296.7            327.2            420        92.8
+TT     228.0            --               420        --
+FF     191.3            208.3            420        211.7
 ====== ================ ================ ========== ===========
 
 With the model, ``beam_out`` is launched from ``clk_bs`` and captured by
@@ -293,7 +293,7 @@ The APB outputs need the larger margin because ``prdata`` is a read
 multiplexer, whose shortest path is far shorter than its longest.
 
 The table gives the margins and what the ports need, the largest figure
-of each group, on the finished layout of run L11 with extracted
+of each group, on the finished layout of run L12 with extracted
 parasitics.
 
 ====== ====== ====== ====== ====== ====== ======
@@ -301,9 +301,9 @@ parasitics.
 ------ -------------------- --------------------
 Corner Beam   APB    Inputs Beam   APB    Inputs
 ====== ====== ====== ====== ====== ====== ======
-SS     50     220    10     49.0   141.1  5.5
-TT     35     150    5      32.6   91.4   3.5
-FF     25     120    5      23.0   87.5   2.6
+SS     50     220    10     49.0   142.8  5.5
+TT     35     150    5      32.6   90.8   3.5
+FF     25     120    5      23.0   86.5   2.6
 ====== ====== ====== ====== ====== ====== ======
 
 ``make hold-margin`` checks the table at each corner, in one OpenROAD

@@ -1,12 +1,12 @@
 ..
    ==========================================================================
    release_2_1.rst
-   Run L4: reset and crossing mends laid out again
+   Runs L4 to L12: reset and crossing mends laid out again
    ==========================================================================
 
-=====================================
-Run record: release 2.1 (run L4)
-=====================================
+========================================
+Run record: release 2.1 (runs L4 to L12)
+========================================
 
 1 What was run
 ==============
@@ -519,3 +519,84 @@ of weight table 3's SRAM, behind its clock gate: the tree buffer that
 feeds the gates of weight tables 2 and 3 drives 80 um of wire north to
 them (136 ps slew at the gate at SS), and no delay cell lies ahead of it.
 That leaves clk_bs 1.1 ps under its cap, against 9.2 ps on release 2.0.
+
+12 Run L12: the tree buffer ahead of the SRAM clock gates split
+===============================================================
+
+On L11, four clk_bs sinks read more than 345.8 ps at SS, the cap less
+release 2.0's bound of 4.2 ps: weight table 3's SRAM clock pin (348.9
+ps), and three registers of leaf 32 (346.9 to 347.2 ps). On L11's final
+database with extracted parasitics at SS, the tree buffer
+``clkbuf_3_6__f_clk_bs_tree`` (BUFx12) drove seven loads within 31 um of
+it and three from 80 to 125 um away on M5 and M6: the clock gates of the
+SRAMs of ``u_wt2`` and ``u_wt3`` and leaf 32, with 120 to 137 ps of slew
+and 284 to 291 ps of arrival at their pins, against 248 to 266 ps at the
+near loads. No delay cell lay ahead of them, so the ECO's trimming had
+nothing to take off. With placement parasitics on the same database
+(which read the SRAM pin at 343.1 ps), six edits were compared, one
+OpenROAD session each. The tree buffer split by ``leaf_split.tcl``, the
+copy beside the buffer, took the sinks behind the three far loads 9.7 to
+10.7 ps earlier and the near loads 2.2 ps. The copy placed halfway to the
+far loads or at their centre took them 13.3 to 20.2 ps earlier, but the
+near loads 5.1 to 9.3 ps and the neighbouring tree buffer's 2.2 to 3.8
+ps later, through the longer wire of the feed net. Splitting leaf 32 as
+well took its three far registers another 10 ps earlier and the SRAM pin
+1.3 ps later.
+
+The ECO now splits, once, the tree buffer ahead of a late leaf or clock
+gate that has no delay cell left, with the copy beside it, and trims an
+SRAM's clock gate, which is its own leaf, at its CLK pin (commit
+9267872). L12 is ``make layout`` with the files of 9267872 on L7's base
+layout: all three ECO rounds again. The first round split the tree
+buffer, for leaf 32 (347.4 ps at SS before the round), and otherwise
+took the same 104 delay cells off 91 leaves as L9's; it added 389 cells
+and routed 1,048 nets again. The second round read weight table 3's SRAM
+gate at 342.6 ps, took 10 delay cells off 11 leaves, added 50 cells and
+routed 113 nets again; the shift round added 29 and routed 60. Each round
+ended with no routing violation, and the three took 61 minutes on twelve
+threads.
+
+``make views``, ``make views-commit``, then ``signoff run
+signoff/uaru_dbf.toml --record -j 4`` printed:
+
+.. code-block:: text
+
+   SIGNOFF PASS uaru_dbf: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+with setup +28.4 ps, hold +5.0 ps, power 34.401 mW and power less the
+SRAMs 18.559 mW. The own checks passed:
+
+============================== ============== ====================== ========================
+Figure                         Bound          L12                    L11
+============================== ============== ====================== ========================
+clk_bs insertion, SS           350 ps         342.6 ps               348.9 ps
+clk_d2, clk_d4, clk_d4_out, SS 420 ps         378.6, 409.8, 327.2 ps 378.7, 409.9, 327.3 ps
+clk_bs, clk_d2, clk_d4, FF     350, 420 ps    239.1, 243.8, 256.1 ps 242.3, 243.9, 256.1 ps
+clk_bs skew, SS / FF           80 ps          55.1 / 43.3 ps         61.6 / --
+Skews and crossings, SS / FF   80 ps          67.0 / 60.9 ps         67.1 / --
+Shift-mode pairs, SS / FF      80 ps          64.3 / 60.9 ps         64.4 / 61.0 ps
+APB chip hold need, SS/TT/FF   220/150/120 ps 142.8 / 90.8 / 86.5 ps 141.1 / 91.4 / 87.5 ps
+Beam chip hold need, SS/TT/FF  50/35/25 ps    49.0 / 32.6 / 23.0 ps  49.0 / 32.6 / 23.0 ps
+SLVT share                     32%            12.95%                 12.94%
+============================== ============== ====================== ========================
+
+The largest skew at FF is pclk's (60.9 ps); the other clocks and their
+crossings read at most 44.6 ps there. The figures come from ``make
+clock-table-ss``, ``make clock-table-ff``, ``make shift-pairs-ss``,
+``make shift-pairs-ff``, ``make hold-margin`` and ``make
+vt-share-final`` on L12; L11's FF skews are not in this record. ``make
+scan-shift``, ``make check-final``, ``make reset4-netlist``, ``make
+abstract-check``, ``make latency-compare`` (10,561 pins within 0.001
+ps) and ``make resets`` (4 of 4) passed. The latest clk_bs sink is still
+weight table 3's SRAM clock pin, now 7.4 ps under the cap, and the clk_bs
+pair skew fell from 61.6 to 55.1 ps at SS, on that pin and the write data
+register before it. The split gained 6.3 ps at that pin on the routed
+layout, against 9.7 ps on placement parasitics.
+
+A fresh clone of 9267872 with an empty ``build/`` ran ``make layout``
+beside these runs and rebuilt L12: the base layout's ``1_2_yosys.v``,
+``4_cts.odb``, ``5_1_grt.odb``, ``5_2_route.odb`` and ``6_final.odb``,
+each ECO round's ``6_final.odb`` and the final ``6_final.v`` have equal
+MD5 checksums with L12's. The final ``6_final.spef`` differs only in its
+``*DATE`` line. The final GDS files differ in 1,404 bytes, and KLayout's
+``LayoutDiff`` found their layouts equal (235 cells each).

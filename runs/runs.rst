@@ -59,10 +59,10 @@ L6 (files of 5b313b9) and L7 (files of 2ead20c) are ``make layout`` from
 synthesis on the same RTL. L8 to L11 run the timing ECO again on L7's
 base layout: L8 with the files of 88b0108 (own checks only), L9 with
 those of 285b063 (stopped by RSZ-0074 in its second functional round),
-L10 with 11ca55c (stopped after that round's routing), and L11 on L9's
-first round with the files of 02effaf, which release 2.1 signed off
-(``runs/release_2_1.rst``, sections 10 and 11). Their slack and hold are
-sign-off's.
+L10 with 11ca55c (stopped after that round's routing), L11 on L9's
+first round with the files of 02effaf, and L12, all three rounds with the
+files of 9267872, which release 2.1 signed off (``runs/release_2_1.rst``,
+sections 10 to 12). Their slack and hold are sign-off's.
 
 ===== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========
 Run   RTL      N1    Stage      clk_bs WNS   clk_bs TNS   Worst      Hold   Overfl DRC    Cells  Util.
@@ -110,4 +110,5 @@ L8    f1126b0  7     ECO        --           --           --         --     0   
 L9    f1126b0  7     ECO, stop  --           --           --         --     --     --     --     --
 L10   f1126b0  7     ECO, stop  --           --           --         --     0      --     --     --
 L11   f1126b0  7     ECO        +26.6        0            --         +5.0   0      0      --     --
+L12   f1126b0  7     ECO        +28.4        0            --         +5.0   0      0      --     --
 ===== ======== ===== ========== ============ ============ ========== ====== ====== ====== ====== =========

@@ -10,9 +10,9 @@ hold 256 beam states each, a sync strobe switches beams in 4 clk_bs cycles,
 two 256x64 buffers capture outputs for array calibration, and an APB3 register
 file runs on its own clock.
 
-![Routed uaru_dbf, run L11](runs/route.png)
+![Routed uaru_dbf, run L12](runs/route.png)
 
-The picture shows the finished layout of run L11 (release 2.1, signed
+The picture shows the finished layout of run L12 (release 2.1, signed
 off: L7's base layout, then three timing ECO rounds, see section
 "Release 2.1"), supplies hidden: the four weight tables along the north
 edge, the two capture buffers in the south, element inputs on the west
@@ -22,25 +22,28 @@ edge, beam outputs on the east edge, APB on the north.
 
 Release 2.1 mends four defects at the resets and the clk_d4 crossing
 (section "Release 2.1" below, `runs/release_2_1.rst`) and is signed off
-on run L11: `signoff run signoff/uaru_dbf.toml --record` printed SIGNOFF
+on run L12: `signoff run signoff/uaru_dbf.toml --record` printed SIGNOFF
 PASS uaru_dbf: 29 passed (not applicable: frozen, antenna, levels,
-faults, record), with setup +26.6 ps and hold +5.0 ps worst over both
+faults, record), with setup +28.4 ps and hold +5.0 ps worst over both
 modes and all corners, and both power goals met. Every own check passed
-on L11 (clock tables at SS and FF, shift pairs, scan shift, four-state
+on L12 (clock tables at SS and FF, shift pairs, scan shift, four-state
 reset of the netlist, reset cases, Vt share, floorplan and scan, abstract
 check, latency comparison, chip-level hold margins), and each failed on
-its bad input (`make bad-inputs`). The hand-off views in
-`views/` and the recorded figures in `runs/signoff.csv` are L11's. L11 is
-L7's base layout (`make layout` from synthesis with the files of 2ead20c,
-whose flow up to the finished route is unchanged at the head), the first
-functional ECO round of run L9 (files of 285b063, which that round runs
-as the head does) and the second functional and shift rounds with the
-files of 02effaf (`runs/release_2_1.rst`, sections 9 to 11). It was not
-rebuilt from a fresh clone. Its clk_bs insertion at SS is 348.9 ps, 1.1 ps
-under the cap, less than release 2.0's margin of 9.2 ps (see "Still open
-for release 2.1"). CI passed in 502 s on a fresh clone of ff0cca9, whose
-files equal the head's but for the README and the integration notes'
-clock table sentence.
+its bad input (`make bad-inputs` on L12). The hand-off views in `views/` and the
+recorded figures in `runs/signoff.csv` are L12's. L12 is `make layout`
+with the files of 9267872: L7's base layout (`make layout` from synthesis
+with the files of 2ead20c, whose flow up to the finished route is
+unchanged at the head) and all three timing ECO rounds
+(`runs/release_2_1.rst`, section 12). Its clk_bs insertion at SS is 342.6
+ps, 7.4 ps under the cap, within release 2.0's bound of 4.2 ps.
+A fresh clone of 9267872 with an empty `build/` rebuilt L12 with `make
+layout` (about two hours beside the sign-off runs): the base layout's and
+each ECO round's databases and the final netlist have equal checksums,
+the final SPEF differs only in its date line, and KLayout's layout
+comparison found the two final GDS files equal (`runs/release_2_1.rst`,
+section 12). CI passed in 502 s on a fresh clone of ff0cca9, which
+differs from the head in the ECO script, the views, the recorded figures
+and the documents, none of which CI reads.
 
 Figures of releases 1.0 and 1.1 are from commit 6dcfb03 and the runs
 named with them. Figures of release 2.0 are from run L3: L2's base layout
@@ -99,13 +102,13 @@ integration notes, section 3); the shift-pair check on active edges; CI in
 with a release build routing beside it); release 2.0's sign-off on run
 L3 (SIGNOFF PASS, and with `--release`), its power goals, clock caps,
 shift-pair skews and views; CI in 1,174 s on a fresh clone of 7112514;
-release 2.1's four RTL mends, their tests, and its sign-off on run L11
-(SIGNOFF PASS with `--record`), its power goals, clock caps, chip hold
-margins and views.
+release 2.1's four RTL mends, their tests, and its sign-off on run L12
+(SIGNOFF PASS with `--record`), its power goals, clock caps with 7.4 ps
+of clk_bs margin at SS, chip hold margins and views.
 
-Open: the clk_bs margin of release 2.1 (section "Release 2.1"), the
-clock nets that the timing ECO's router rewires (release 2.0 asks that
-they keep their wires), and the known weaknesses below.
+Open: the clock nets that the timing ECO's router rewires (release 2.0
+asks that they keep their wires), the items under "Still open for release
+2.1", and the known weaknesses below.
 
 ## Targets and results
 
@@ -269,42 +272,35 @@ the runs recorded in `runs/release_2_1.rst`, section 3.
 The layout was built again from synthesis (run L4, then L6 and L7 with
 mended scan stitching), and the timing ECO grew to three rounds: two
 functional rounds, the second on the first round's extracted wires, then
-the shift round (runs L5 to L11, `runs/release_2_1.rst`, sections 4 to
-11). The ECO now gives `clk_d4_out` its own branch root and a plain port
+the shift round (runs L5 to L12, `runs/release_2_1.rst`, sections 4 to
+12). The ECO now gives `clk_d4_out` its own branch root and a plain port
 buffer, routes again only the nets of a reconnected cell's changed pins,
 asks the APB outputs' longest paths to arrive 0.35 ns after pclk in the
-first round, and puts a hold cell on each APB output's shortest path in
-the second. The table gives L11's figures against release 2.0's.
+first round, puts a hold cell on each APB output's shortest path in the
+second, and splits the tree buffer ahead of a late clk_bs leaf or clock
+gate that has no delay cell left to take off. The table gives L12's
+figures against release 2.0's.
 
-| Target | Bound | Release 2.0 (L3) | Release 2.1 (L11) | Source |
+| Target | Bound | Release 2.0 (L3) | Release 2.1 (L12) | Source |
 |---|---|---|---|---|
 | Sign-off | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | `signoff` |
-| Setup, hold, both modes, all corners | no negative slack | +18.8, +5.0 ps | +26.6, +5.0 ps | `signoff` slack |
-| Power, workload, TT | at most 42.0 mW | 34.391 mW | 34.391 mW | `signoff` power |
-| Power less the SRAMs | at most 23.179 mW | 18.549 mW | 18.548 mW | `signoff` power |
-| Clock table SS, insertion | 350 / 420 ps | 340.8, 360.4, 397.8, 414.5 ps | 348.9, 378.7, 409.9, 327.3 ps | `make clock-table-ss` |
-| Clock table FF, insertion | as above | 229.4, 233.2, 263.1, 251.4 ps | 242.3, 243.9, 256.1, 208.3 ps | `make clock-table-ff` |
-| Skews and crossings, SS / FF | 80 ps | at most 59.1 / 46.1 ps | at most 67.1 / 46.2 ps | `make clock-table-ss/-ff` |
-| clk_bs margin at SS | at least 4.2 ps (release 2.0) | 9.2 ps | 1.1 ps, not kept | `make clock-table-ss` |
-| Shift-mode pairs, SS / FF | 80 ps | 58.2 / 48.2 ps | 64.4 / 61.0 ps | `make shift-pairs-ss/-ff` |
-| Scan shift, four-state reset of the netlist (from R+16), reset cases (4), Vt share | pass | pass | pass, pass, pass, SLVT 12.94% | own checks |
+| Setup, hold, both modes, all corners | no negative slack | +18.8, +5.0 ps | +28.4, +5.0 ps | `signoff` slack |
+| Power, workload, TT | at most 42.0 mW | 34.391 mW | 34.401 mW | `signoff` power |
+| Power less the SRAMs | at most 23.179 mW | 18.549 mW | 18.559 mW | `signoff` power |
+| Clock table SS, insertion | 350 / 420 ps | 340.8, 360.4, 397.8, 414.5 ps | 342.6, 378.6, 409.8, 327.2 ps | `make clock-table-ss` |
+| Clock table FF, insertion | as above | 229.4, 233.2, 263.1, 251.4 ps | 239.1, 243.8, 256.1, 208.3 ps | `make clock-table-ff` |
+| Skews and crossings, SS / FF | 80 ps | at most 59.1 / 46.1 ps | at most 67.0 / 60.9 ps (FF: pclk; 44.6 ps for the others) | `make clock-table-ss/-ff` |
+| clk_bs margin at SS | at least 4.2 ps (release 2.0) | 9.2 ps | 7.4 ps | `make clock-table-ss` |
+| Shift-mode pairs, SS / FF | 80 ps | 58.2 / 48.2 ps | 64.3 / 60.9 ps | `make shift-pairs-ss/-ff` |
+| Scan shift, four-state reset of the netlist (from R+16), reset cases (4), Vt share | pass | pass | pass, pass, pass, SLVT 12.95% | own checks |
 | Floorplan and scan check | pass | pass | pass, 10,524 scan flops in 16 chains | `make check-final` |
 | Abstract check, latency comparison | pass | pass | pass; 10,561 pins within 0.001 ps | own checks |
-| Chip-level hold need, APB, SS / TT / FF | 220 / 150 / 120 ps | 217.4 / 148.7 / 115.3 ps | 141.1 / 91.4 / 87.5 ps | `make hold-margin` |
+| Chip-level hold need, APB, SS / TT / FF | 220 / 150 / 120 ps | 217.4 / 148.7 / 115.3 ps | 142.8 / 90.8 / 86.5 ps | `make hold-margin` |
 | Chip-level hold need, beam outputs, SS / TT / FF | 50 / 35 / 25 ps | 47.6 / 31.6 / 23.0 ps | 49.0 / 32.6 / 23.0 ps | `make hold-margin` |
 | Own checks on bad inputs | each fails | each fails | each fails, `make bad-inputs` exit 0 | `make bad-inputs` |
 
 Still open for release 2.1:
 
-- The clk_bs insertion at SS is 348.9 ps, 1.1 ps under its cap, at the
-  clock pin of weight table 3's SRAM. Release 2.0 kept 9.2 ps and asked
-  for at least release 1.1's 4.2 ps, which L11 does not keep. The tree
-  buffer that feeds the clock gates of weight tables 2 and 3 drives 80 um
-  of wire north to them with no delay cell ahead, so the ECO has nothing
-  to take off. Splitting that buffer was not tried.
-- L11 was not rebuilt from a fresh clone, and its first ECO round ran with
-  the files of 285b063, whose changes since (a switch for each APB step)
-  leave that round as it was; a rebuild at the head was not run.
 - The ECO's second functional round cannot repair the APB outputs against
   their target: in L9 setup repair stopped with RSZ-0074 on the state
   register's net, so that round leaves the target out.
@@ -325,9 +321,11 @@ Still open for release 2.1:
 ## Known weaknesses
 
 - The clk_bs tree meets its cap with 4.4 ps to spare at SS (run C6),
-  release 2.0's with 9.2 ps (run L3) and release 2.1's with 1.1 ps (run
-  L11), less than the 15 ps that the specification's budget keeps
-  (section 6.3).
+  release 2.0's with 9.2 ps (run L3) and release 2.1's with 7.4 ps (run
+  L12), less than the 15 ps that the specification's budget keeps
+  (section 6.3). On L12 the latest sink is weight table 3's SRAM clock
+  pin, whose gate hangs on 125 um of wire from the copy of its split tree
+  buffer, which stands beside the original.
 - The block's VDD share keeps 0.09% (0.6 mV) to spare, at a top-row end
   west of weight table 0 where two clock buffers stand 2.1 to 2.3 um of
   rail from a strap (`runs/ir_share.rst`).
@@ -477,8 +475,8 @@ A full `make signoff` takes about three hours on this machine. In run L2,
 minutes and 27 GB) and each ECO round about 50 minutes. In run L4, on
 twelve threads, the base layout took about 70 minutes from synthesis
 (detailed routing 25 minutes, 27.8 GB) and both ECO rounds 53 minutes.
-In run L11 the second functional round and the shift round took 44
-minutes together.
+In run L12 the three ECO rounds took 61 minutes together on L7's base
+layout.
 
 ## Rebuilding releases 1.0 and 1.1
 
