@@ -41,9 +41,8 @@ layout` (about two hours beside the sign-off runs): the base layout's and
 each ECO round's databases and the final netlist have equal checksums,
 the final SPEF differs only in its date line, and KLayout's layout
 comparison found the two final GDS files equal (`runs/release_2_1.rst`,
-section 12). CI passed in 502 s on a fresh clone of ff0cca9, which
-differs from the head in the ECO script, the views, the recorded figures
-and the documents, none of which CI reads.
+section 12). CI passed in 719 s on a fresh clone of 321e2d6 with an
+empty HOME, whose files equal the head's but for this sentence.
 
 Figures of releases 1.0 and 1.1 are from commit 6dcfb03 and the runs
 named with them. Figures of release 2.0 are from run L3: L2's base layout
